@@ -1,0 +1,259 @@
+=========================
+Vendace-MRL Design Review
+=========================
+
+1 Method
+========
+
+The architecture was reviewed against the block's requirements before any
+design work. Each fault was shown by a concrete case worked step by step through
+the architecture, and the architecture was then fixed. A second round, on the
+reset and link rules once they had been made exact, raised six further cases.
+The fixes stand in the Vendace-MRL Specification and the Vendace-MRL Interface.
+
+2 Findings
+==========
+
+The findings of both rounds are listed below, with the test or run that covers
+each. Results are filled in as the runs are made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 24 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Result
+   * - R1
+     - Overflow judged on the write side sees the whole pointer round trip
+       (about 5.8 ns). At depth 8 with slice 0 leading slice 3 by 4 lane cycles
+       it flags overflow 1.67 ns before any real overwrite, so the buffer
+       tolerates 3 lane cycles instead of 4 (1 instead of 2 at depth 6).
+     - serious
+     - Overflow is judged in the core from the synchronized write pointer, and
+       the read pointer does not cross back. Deskew locks only when the marker
+       offsets differ by at most EB_DEPTH minus 4.
+     - Bench run with the slices skewed by EB_DEPTH minus 4 lane cycles over
+       many clock phases, no overflow and no lost frame. Run at EB_DEPTH
+       minus 2, lock refused and counted.
+     - to be run
+   * - R2
+     - At depth 6 a reflected Gray count modulo 12 wraps from 1110 to 0000,
+       three bits at once, and a core edge inside the spread can capture 0110
+       and pop four stale entries. Depth 7 wraps from 1011 to 0000.
+     - serious
+     - The pointer runs through the middle 2 x EB_DEPTH states of the 4-bit
+       reflected code, so every step changes one bit.
+     - Test stepping the pointer through all states at depths 6, 7 and 8,
+       failing on any step of more than one bit. Bench at the chosen depth.
+     - to be run
+   * - R3
+     - Ready bits registered one cycle ahead still show A and C ready in the
+       cycle after A's ACT. A second ACT to A's bank, C's ACT one cycle later
+       against tRRD 3, or two overlapping RDA bursts follow.
+     - serious
+     - The registered vector is masked by the previous command's entry, bank,
+       group and class. No programmable spacing is below 2 cycles.
+     - Murphi pipeline model with the mask. DRAM model that fails on any timing
+       rule. Back-to-back pick run.
+     - to be run
+   * - R4
+     - RDA at t and WRA at t + 2 meet tCCD, yet both bursts use the data bus at
+       t + 12 and t + 13 (RL 12, WL 10).
+     - serious
+     - tRTW added, 5 cycles by default.
+     - DRAM model checks tRTW. Mixed read and write run.
+     - to be run
+   * - R5
+     - A DDR4-style port with 16 banks has 4 bank groups. RDA to group 0 bank 1
+       at t and to group 0 bank 2 at t + 2 breaks tCCD_L, and about one random
+       read in four hits it.
+     - serious
+     - tCCD_L, tRRD_L and tWTR_L with four group timers.
+     - DRAM model checks the group rules. Workload still at most 4.0 cycles a
+       completion.
+     - to be run
+   * - R6
+     - A WRA at T needs its beat read at T + 9 from a single-port macro, while a
+       frame leaving the buffers at T + 7 writes its beat at T + 9. One of the
+       two is lost.
+     - moderate
+     - The DFI read has priority and reads both macros in one cycle. Frame
+       check stages the beat and writes it in the first free cycle.
+     - Run with writes at the highest rate colliding with incoming beats, every
+       written line read back.
+     - to be run
+   * - R7
+     - With one admission a cycle, a frame following a 7-command frame has its
+       first command eligible at about cycle 11, against a limit of 8. No
+       admission width cures sustained traffic.
+     - moderate
+     - Stated reading. The limit is a pipeline latency that holds when the
+       frame's first command finds no older command waiting and a free
+       scheduler entry, like the read limit's "when it is oldest".
+     - RTL assertion of the 8-cycle bound under that condition. Bench figure of
+       the port-to-port ingress latency.
+     - to be run
+   * - R8
+     - ACT to bank 5 at cycle 100 and core reset at 101 leave bank 5 open, and
+       the next ACT to it breaks the protocol. A WRA at 95 loses its data at
+       105. A REF just before the reset is followed by an ACT inside tRFC.
+     - serious
+     - The DFI interface finishes the data of issued commands. The scheduler
+       waits 1,024 cycles after the reset and issues a precharge-all before its
+       first ACT.
+     - Bench runs with a core reset after an ACT, after a WRA and after a REF.
+       No DRAM rule broken, every WRA gets its data, and an access in the first
+       cycle after the reset completes.
+     - to be run
+   * - R9
+     - With toggle handshakes both toggles rest at 1 after a write. A ring reset
+       alone clears the ring toggle and the core takes it as a new request to
+       register 0 with data 0. A core reset alone repeats the last access.
+     - serious
+     - Four-phase level handshake, idle at reset, each side ignoring it while
+       the other is in reset, held fields changed only when idle.
+     - Bench runs with a ring reset and with a core reset in the middle of
+       register accesses. No register changes except those requested, and an
+       access in the first ring cycle after the reset completes.
+     - to be run
+   * - R10
+     - A read in frame N is lost during a slice reset. Only idle frames follow,
+       which carry no sequence number, so no gap is seen and the host waits for
+       ever.
+     - serious
+     - ``lnk_nak`` pulses at the last accepted frame whenever deskew regains
+       lock.
+     - Bench run with a slice reset during a frame followed by idle frames. The
+       far-side model replays and the read completes.
+     - to be run
+   * - R11
+     - In shift, test_mode bypasses all reset synchronizers, and the crossing
+       check's reset scheme fails a raw reset that reaches more than a
+       synchronizer.
+     - moderate
+     - Reset crossing entries for func, and a shift entry with the bypass as
+       its reason.
+     - Crossing check in both modes.
+     - to be run
+   * - R12
+     - A macro clock pin loads 25 fF. Hung on a leaf built for 20 flops it takes
+       the leaf from about 15 to 40 fF, the clock slew at TT from 40 to 94 ps
+       against 60 ps, and the leaf delay at SS up by about 41 ps.
+     - moderate
+     - Macro clock pins are sinks with separate drivers, balanced to the
+       registers' mean arrival or slightly early.
+     - Clock tree run. Slew at each macro clock pin within 60 ps and macro
+       arrivals within the skew budget, by the project's skew script.
+     - to be run
+   * - R13
+     - The eight regfiles draw 32 mW in about 16.7 by 134.4 um, about 14 W/mm2,
+       5.5 times the block average that the IR estimate used.
+     - moderate
+     - Mesh and bump pitch derived from the ROB column's density, with the pairs
+       split if needed.
+     - IR run with the bump array as sources. Drop per rail at most 2%, and the
+       worst region named in the run record.
+     - to be run
+   * - R14
+     - The locked cell limit of 100,000 lets the size check pass 150,000
+       synthesized cells, three times the planned size.
+     - moderate
+     - Not changed. The limit is a ceiling against a runaway netlist, twice the
+       estimate, because synthesis settings alone move the count by half. The
+       planned size of about 50,000 is held by the project's own count at
+       first synthesis.
+     - Cell count at first synthesis, in the run record and README.
+     - to be run
+   * - R15
+     - The 8-cycle ingress limit is measured nowhere, and the limits bound
+       neither utilization nor insertion nor skew.
+     - serious
+     - Partly fixed, with R7 for the ingress limit. Utilization, insertion and
+       skew are not in the locked limits, because the command's figures count
+       the bounding box and one level's registers. The project's scripts
+       measure them against 52%, 350 ps and 80 ps and fail when they cannot.
+     - Project scripts for utilization, insertion and skew, each seen to fail
+       once on a bad input. Each latency figure printed once per run with the
+       run's maximum.
+     - to be run
+   * - S1
+     - A core reset alone leaves the far side with the old sequence numbers,
+       credits and outstanding reads. Its next frame is dropped as ahead of
+       sequence and the link does not recover.
+     - serious
+     - Restart handshake. ``lnk_restart`` is 1 from the reset until a good
+       restart frame is checked. Meanwhile command frames are dropped silently
+       and the far side discards its replay buffer, fails its reads, takes full
+       credits and restarts at seq 0.
+     - Bench run with a core reset in mid-traffic. The far-side model restarts,
+       no response appears for a read from before the reset, credits match and
+       new traffic completes.
+     - to be run
+   * - S2
+     - An asynchronous reset assertion reaching synchronous-reset flops at an
+       arbitrary time can reset part of the DFI command register, so a
+       corrupted DRAM command is driven.
+     - serious
+     - Two retiming flops after each reset synchronizer, so assertion and
+       release are both timed from the clock.
+     - Reset timed as an ordinary path in STA. Bench run asserting
+       ``core_rst_n`` at many phases during traffic, every DFI cycle a legal
+       command or deselect.
+     - to be run
+   * - S3
+     - A nak is sent once per gap. When the replayed frame is corrupted again,
+       no further nak comes and the link hangs.
+     - serious
+     - One nak when a gap opens, repeated every 1,024 core cycles while it
+       stays open. Duplicates are dropped without a nak.
+     - Bench run corrupting a frame and its replay. The nak repeats after 1,024
+       cycles and the read completes. Duplicates counted without a nak.
+     - to be run
+   * - S4
+     - Writes and beats are not paired. A frame with two write slots, or a
+       write slot without a beat, leaves a write without data.
+     - serious
+     - At most one write per frame, with its beat in the same frame. Malformed
+       frames are dropped, counted and nak'd.
+     - Bench run sending each kind of malformed frame. Each is counted, nak'd
+       and replayed well formed, and every line reads back.
+     - to be run
+   * - S5
+     - After a core reset the registers return to the default timing and
+       traffic resumes with it, which breaks a DRAM that needs slower values.
+     - serious
+     - ``lnk_ready`` stays 0 and the scheduler idle until
+       ``CTRL.TIMING_VALID`` is written to 1.
+     - Bench run with a core reset and non-default timing. No DFI command
+       before ``TIMING_VALID`` is set, and the DRAM model checks the new set.
+     - to be run
+   * - S6
+     - A core reset during a register access lets the core see the ring's
+       request again after its reset and repeat or half-complete the access.
+     - moderate
+     - The core holds its reset indication until the ring node has seen it and
+       lowered its request. The access ends with status ABORTED.
+     - Bench run with a core reset during a ring read and a ring write. Status
+       ABORTED, no register changes except those requested, and the next access
+       completes.
+     - to be run
+
+3 Found sound
+=============
+
+The first round also recomputed the figures below and found them sound. The
+falling-edge slice capture holds with up to about 600 ps of rx insertion at FF.
+The marker spacing of eight frames is sufficient. The synchronizer slack is
+about 930 ps on the core and 1,070 ps on the receive clocks, against 778 and
+875 ps. The read return reaches the port at cycle 4 of 6 and the unloaded
+ingress at cycle 6 of 8. At most 192 of the 256 request-table entries are in
+use. The macros take 6,061 um2 and a 228 um east column in a core of about 121
+by 243 um. The pin counts are about 812 west, 543 east and 54 south (813 west
+since ``lnk_restart`` was added), and there are 19 macro clock pins. The DRAM
+ceiling is one random read per three cycles, and the macro read paths take
+about 240 ps with the 10% derate. The clock uncertainties and port budgets in
+the limits match the targets.
