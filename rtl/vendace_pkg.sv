@@ -99,25 +99,26 @@ package vendace_pkg;
     logic [15:0] trefi;
   } dram_timing_t;
 
-  localparam dram_timing_t TIMING_DEFAULT = '{
-    trcd:          6'd12,
-    trp:           6'd12,
-    tras:          6'd29,
-    trc:           7'd42,
-    tfaw:          6'd12,
-    read_latency:  5'd12,
-    write_latency: 5'd10,
-    twr:           6'd14,
-    trtp:          5'd6,
-    tccd_s:        4'd2,
-    tccd_l:        4'd6,
-    trrd_s:        4'd3,
-    trrd_l:        4'd5,
-    twtr_s:        4'd3,
-    twtr_l:        4'd7,
-    trtw:          5'd5,
-    trfc:          10'd312,
-    trefi:         16'd7020
+  // positional, in field order, because Icarus rejects named fields here
+  localparam dram_timing_t TIMING_DEFAULT = {
+    6'd12,     // trcd
+    6'd12,     // trp
+    6'd29,     // tras
+    7'd42,     // trc
+    6'd12,     // tfaw
+    5'd12,     // read_latency
+    5'd10,     // write_latency
+    6'd14,     // twr
+    5'd6,      // trtp
+    4'd2,      // tccd_s
+    4'd6,      // tccd_l
+    4'd3,      // trrd_s
+    4'd5,      // trrd_l
+    4'd3,      // twtr_s
+    4'd7,      // twtr_l
+    5'd5,      // trtw
+    10'd312,   // trfc
+    16'd7020   // trefi
   };
 
   // ---------------------------------------------------------------------------
