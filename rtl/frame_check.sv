@@ -36,7 +36,8 @@ module frame_check
   output logic                                seq_drop,
   output logic                                duplicate,
   output logic                                malformed,
-  output logic                                nak
+  output logic                                nak,
+  output logic                                gap_status
 );
 
   localparam int NAK_TIMER_WIDTH = $clog2(NAK_REPEAT_CYCLES);
@@ -386,5 +387,7 @@ module frame_check
 
   assign wb_write_valid = staging_valid;
   assign wb_write_slot  = staging_slot_pending ? wb_alloc_slot : staging_slot;
+
+  assign gap_status = gap_open;
 
 endmodule

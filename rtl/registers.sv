@@ -228,7 +228,15 @@ module registers
   logic in_range;
 
   assign in_range     = access_data >= lowest && access_data <= highest;
-  assign accept_write = access_write && writable && in_range && !(timing_field && timing_valid);
+  // Setting TIMING_VALID is refused when a read burst could still be on the
+  // data bus as the next write burst starts (tRTW + WL below RL + 2).
+  logic turnaround_legal;
+
+  assign turnaround_legal = ({1'b0, timing.trtw} + {1'b0, timing.write_latency})
+                            >= ({1'b0, timing.read_latency} + 6'd2);
+
+  assign accept_write = access_write && writable && in_range && !(timing_field && timing_valid)
+                        && !(access_address == REG_CTRL && access_data[0] && !turnaround_legal);
 
   always_ff @(posedge clk) begin
     if (accessing) begin

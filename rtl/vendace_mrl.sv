@@ -271,6 +271,7 @@ module vendace_mrl
   logic                            duplicate;
   logic                            malformed;
   logic                            nak;
+  logic                            gap_open;
 
   frame_check u_frame_check (
     .clk            (core_clk),
@@ -299,7 +300,8 @@ module vendace_mrl
     .seq_drop       (seq_drop),
     .duplicate      (duplicate),
     .malformed      (malformed),
-    .nak            (nak)
+    .nak            (nak),
+    .gap_status     (gap_open)
   );
 
   // ---------------------------------------------------------------------------
@@ -604,7 +606,7 @@ module vendace_mrl
     .core_reset      (core_reset),
     .locked          (locked),
     .lnk_restart     (lnk_restart),
-    .gap_open        (1'b0),
+    .gap_open        (gap_open),
     .slice_in_reset  (slice_in_reset),
     .started         (started),
     .frame_accepted  (frame_accepted),
