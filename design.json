@@ -115,8 +115,11 @@
       "+test=ring",
       "+test=write_collide",
       "+test=ingress_latency",
-      "+test=malformed"
-    ]
+      "+test=malformed",
+      "+test=restart",
+      "+test=turnaround"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/vendace_mrl.py",

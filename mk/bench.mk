@@ -9,7 +9,7 @@ NUM_CORES   ?= 4
 BENCH_DIR   := $(BUILD)/bench
 BENCH_TOP   := vendace_mrl_tb
 BENCH_RUNS  := workload mixed crc_replay skew core_reset rx_reset ring write_collide \
-               ingress_latency malformed
+               ingress_latency malformed restart turnaround
 CORE_PERIOD := 1.111
 
 RTL_FILES   := rtl/vendace_pkg.sv $(filter-out rtl/vendace_pkg.sv,$(wildcard rtl/*.sv)) \

@@ -250,6 +250,7 @@ TIMING_REGISTERS = {
 }
 COUNTER_REGISTERS = range(0x20, 0x2C)
 REG_ID, REG_CTRL, REG_STATUS = 0x00, 0x01, 0x02
+REG_READ_LATENCY, REG_WRITE_LATENCY, REG_TRTW = 0x09, 0x0A, 0x13
 CTRL_RESET = 0x2
 
 
@@ -277,9 +278,13 @@ class RegisterFile:
             return STATUS_OK, 0
         return STATUS_ERROR, 0
 
+    def turnaround_ok(self):
+        return (self.values[REG_TRTW] + self.values[REG_WRITE_LATENCY]
+                >= self.values[REG_READ_LATENCY] + 2)
+
     def legal(self, address, data):
         if address == REG_CTRL:
-            return data & ~0x3 == 0
+            return data & ~0x3 == 0 and (not data & 1 or self.turnaround_ok())
         if address in TIMING_REGISTERS:
             _, _, low, high = TIMING_REGISTERS[address]
             return low <= data <= high and not self.values[REG_CTRL] & 1
@@ -369,6 +374,37 @@ def requests_disjoint(rng, count):
         else:
             address = line_address(bank, column, rng.randrange(1 << 16))
             requests.append(dict(write=False, tag=rng.randrange(1024), address=address, data=0))
+    return requests
+
+
+def requests_relock(rng):
+    """A read frame and a write frame, both lost to one slice reset."""
+    return [dict(write=False, tag=rng.randrange(1024), address=random_address(rng), data=0),
+            dict(write=True, tag=rng.randrange(1024), address=random_address(rng), data=rng.getrandbits(512))]
+
+
+def requests_restart(rng):
+    """Reads piled on one bank, so that commands wait in the ingress queue, then spread reads."""
+    piled = requests_reads(rng, 96, banks=[0])
+    spread = requests_reads(rng, 96)
+    return piled + spread
+
+
+def requests_turnaround_edge(rng):
+    """One read to an idle bank, then read, write, read triples at the turnaround limit."""
+    def read(bank):
+        return dict(write=False, tag=rng.randrange(1024), address=random_address(rng, [bank]), data=0)
+
+    def write(bank):
+        return dict(write=True, tag=rng.randrange(1024), address=random_address(rng, [bank]),
+                    data=rng.getrandbits(512))
+
+    requests = [read(5)]
+    for first, middle, last in ((0, 4, 8), (1, 1, 2), (12, 9, 6), (3, 7, 11)):
+        requests += [read(first), write(middle), read(last)]
+    for request in list(requests):
+        if request["write"]:
+            requests.append(dict(write=False, tag=rng.randrange(1024), address=request["address"], data=0))
     return requests
 
 
@@ -541,11 +577,13 @@ def generate(directory):
         "mixed": lambda rng: requests_mixed(rng, 240, 20, 0.4) + requests_turnaround(rng, 48),
         "crc_replay": lambda rng: requests_mixed(rng, 320, 40, 0.3),
         "skew": lambda rng: requests_reads(rng, 200),
-        "rx_reset": lambda rng: requests_reads(rng, 40),
+        "rx_reset": lambda rng: requests_reads(rng, 40) + requests_relock(rng),
         "core_reset": lambda rng: requests_disjoint(rng, 900),
         "write_collide": lambda rng: requests_write_collide(rng, 160),
         "ingress_latency": lambda rng: requests_reads(rng, 16),
         "malformed": lambda rng: requests_mixed(rng, 60, 12, 0.4),
+        "restart": requests_restart,
+        "turnaround": requests_turnaround_edge,
     }
     for seed, (run, make) in enumerate(runs.items(), start=10):
         written += request_files(directory, run, make(random.Random(seed)))
@@ -647,6 +685,12 @@ class SelfTest:
         self.expect("locked", registers.write(0x04, 20), (STATUS_ERROR, 12))
         self.expect("read only", registers.write(0x20, 1), (STATUS_ERROR, 0))
         self.expect("unknown", registers.read(0x03), (STATUS_ERROR, 0))
+        registers.write(REG_CTRL, 2)
+        self.expect("trtw at limit", (registers.write(0x09, 16), registers.write(0x0A, 7),
+                                      registers.write(REG_TRTW, 10)), ((0, 16), (0, 7), (0, 10)))
+        self.expect("trtw short", registers.write(REG_CTRL, 3), (STATUS_ERROR, 2))
+        registers.write(REG_TRTW, 11)
+        self.expect("trtw enough", registers.write(REG_CTRL, 3), (STATUS_OK, 3))
         registers.core_reset()
         self.expect("core reset", (registers.read(REG_CTRL), registers.read(0x07)),
                     ((STATUS_OK, 2), (STATUS_OK, 42)))

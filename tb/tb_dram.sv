@@ -78,6 +78,10 @@ module tb_dram
   int stale_returns = 0;
   real last_act_time = 0.0;
 
+  // tightest spacings seen, for the runs that press them
+  longint last_act_to_column = -1;
+  longint min_read_to_write  = 1_000_000;
+
   // data phases expected at the pins, keyed by cycle
   logic [28:0] read_phase  [longint];
   logic [28:0] write_phase [longint];
@@ -247,6 +251,9 @@ module tb_dram
     end
     line_address = {bank_row[bank], address[9:3], 4'(bank)};
     served(bank, line_address, write);
+    last_act_to_column = since(bank_act[bank]);
+    if (write && since(last_rda) < min_read_to_write)
+      min_read_to_write = since(last_rda);
     if (write) begin
       if (since(last_rda) < timing.trtw)
         rule($sformatf("WRA %0d cycles after RDA, tRTW %0d", since(last_rda), timing.trtw));
@@ -339,6 +346,11 @@ module tb_dram
       startup_pending = 1'b1;
       started = 1'b0;
     end
+
+    // data bus
+    if (powered && read_phase.exists(cycle) && write_phase.exists(cycle))
+      rule($sformatf("read burst of line %07h meets write burst of line %07h on the data bus",
+                     read_phase[cycle][27:0], write_phase[cycle][27:0]));
 
     // write data phases
     if (!powered) begin

@@ -124,6 +124,9 @@ module tb_far_side
   longint nak_cycles [$];
   int     restarts        = 0;
   logic [11:0] ack_seen   = 12'hFFF;
+  int     epoch_frames    = 0;
+  int     last_epoch_frames = 0;
+  longint first_restart_word = -1;
 
   frame_t replay        [$];
   int     replay_sent   [$];
@@ -131,6 +134,30 @@ module tb_far_side
   logic [11:0] next_seq = 12'd0;
   frame_t last_acked;
   bit     have_last_acked = 1'b0;
+  frame_t history       [$];
+  frame_t stale_queue   [$];
+
+  // ---------------------------------------------------------------------------
+  // Return path, delayed by link_delay core cycles
+  // ---------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic        ready;
+    logic        restart;
+    logic [11:0] ack_seq;
+    logic        nak;
+    logic        cmd_credit;
+    logic        wb_credit;
+  } link_view_t;
+
+  // Change link_delay only while the link has been quiet for 64 cycles.
+  int         link_delay = 0;
+  link_view_t link_history [$];
+  link_view_t seen;
+
+  function automatic bit ready_view();
+    return link_delay == 0 ? lnk_ready : seen.ready;
+  endfunction
 
   function automatic bit seq_acked(logic [11:0] seq, logic [11:0] ack);
     return 12'(ack - seq) < 12'd2048;
@@ -148,16 +175,27 @@ module tb_far_side
     have_last_acked = 1'b0;
     ack_seen        = 12'hFFF;
     restarts++;
+    last_epoch_frames  = epoch_frames;
+    epoch_frames       = 0;
+    first_restart_word = -1;
+    history.delete();
+    mirror_reset();
     vendace_mrl_tb.u_dram.flush_requests();
+    vendace_mrl_tb.u_checker.expected.delete();
   endfunction
 
   always @(posedge core_clk) begin
     core_cycle++;
+    link_history.push_front('{ready: lnk_ready, restart: lnk_restart, ack_seq: lnk_ack_seq, nak: lnk_nak,
+                               cmd_credit: lnk_cmd_credit, wb_credit: lnk_wb_credit});
+    if (link_history.size() > 64)
+      void'(link_history.pop_back());
+    seen = link_history[link_delay];
 
     // restart handshake
-    if (lnk_restart && !restart_mode)
+    if (seen.restart && !restart_mode)
       enter_restart();
-    if (restart_mode && lnk_restart) begin
+    if (restart_mode && seen.restart) begin
       restart_seen = 1'b1;
     end else if (restart_mode && restart_seen) begin
       restart_mode = 1'b0;
@@ -166,9 +204,9 @@ module tb_far_side
 
     if (!restart_mode) begin
       // credits
-      if (lnk_cmd_credit)
+      if (seen.cmd_credit)
         command_credits++;
-      if (lnk_wb_credit)
+      if (seen.wb_credit)
         beat_credits++;
       if (command_credits > CMD_CREDITS || beat_credits > WB_CREDITS)
         vendace_mrl_tb.report_error($sformatf("credit returned twice (command %0d, beat %0d)",
@@ -176,16 +214,16 @@ module tb_far_side
 
       // acknowledgements
       // 12'hFFF is the reset value. Runs stay far below 4095 frames.
-      if (lnk_ack_seq != ack_seen && lnk_ack_seq != 12'hFFF) begin
+      if (seen.ack_seq != ack_seen && seen.ack_seq != 12'hFFF) begin
         bit found;
         found = 1'b0;
         foreach (replay[i])
-          if (replay[i].seq == lnk_ack_seq && replay_sent[i] > 0)
+          if (replay[i].seq == seen.ack_seq && replay_sent[i] > 0)
             found = 1'b1;
         if (!found)
           vendace_mrl_tb.report_error($sformatf("lnk_ack_seq moved to %0d, not an unacknowledged sent frame",
-                                                lnk_ack_seq));
-        ack_seen = lnk_ack_seq;
+                                                seen.ack_seq));
+        ack_seen = seen.ack_seq;
       end
       while (replay.size() > 0 && seq_acked(replay[0].seq, ack_seen) && replay_sent[0] > 0) begin
         last_acked      = replay.pop_front();
@@ -196,14 +234,14 @@ module tb_far_side
       end
 
       // negative acknowledgements
-      if (lnk_nak && nak_cycles.size() > 0 && nak_cycles[nak_cycles.size() - 1] == core_cycle - 1)
+      if (seen.nak && nak_cycles.size() > 0 && nak_cycles[nak_cycles.size() - 1] == core_cycle - 1)
         vendace_mrl_tb.report_error("lnk_nak high for more than one cycle");
-      if (lnk_nak) begin
+      if (seen.nak) begin
         nak_pending = 1'b1;
-        nak_ack     = lnk_ack_seq;
+        nak_ack     = seen.ack_seq;
         nak_cycles.push_back(core_cycle);
       end
-    end else if ((lnk_cmd_credit || lnk_wb_credit) && vendace_mrl_tb.powered) begin
+    end else if ((seen.cmd_credit || seen.wb_credit) && vendace_mrl_tb.powered) begin
       vendace_mrl_tb.report_error("credit pulse while lnk_restart is set");
     end
   end
@@ -221,6 +259,17 @@ module tb_far_side
   int mirror_malformed  = 0;
   int mirror_naks       = 0;
   bit mirror_gap        = 1'b0;
+
+  function automatic void mirror_reset();
+    mirror_expected   = 12'd0;
+    mirror_accepted   = 0;
+    mirror_crc        = 0;
+    mirror_seq        = 0;
+    mirror_duplicates = 0;
+    mirror_malformed  = 0;
+    mirror_naks       = 0;
+    mirror_gap        = 1'b0;
+  endfunction
 
   function automatic void mirror_drop();
     if (!mirror_gap)
@@ -387,7 +436,10 @@ module tb_far_side
     frame_number++;
 
     if (restart_mode) begin
-      if (stale_frames > 0 && stale_request >= 0) begin
+      if (stale_queue.size() > 0) begin
+        frame = stale_queue.pop_front();
+        kind  = KIND_STALE;
+      end else if (stale_frames > 0 && stale_request >= 0) begin
         stale_frames--;
         frame.slot_valid[0] = 1'b1;
         frame.slots[63:0] = command_slot(request_tag[stale_request], 1'b0, request_address[stale_request]);
@@ -396,6 +448,8 @@ module tb_far_side
         frame.restart = 1'b1;
         kind = KIND_RESTART;
         restart_frames_sent++;
+        if (first_restart_word < 0)
+          first_restart_word = stream_count;
       end
     end else begin
       if (nak_pending) begin
@@ -405,20 +459,24 @@ module tb_far_side
           vendace_mrl_tb.report_error($sformatf("nak at %0d but the oldest unacknowledged frame is %0d",
                                                 nak_ack, replay[0].seq));
       end
-      if (lnk_ready && duplicate_next && have_last_acked) begin
+      if (ready_view() && duplicate_next && have_last_acked) begin
         duplicate_next = 1'b0;
         frame   = last_acked;
         command = 1'b1;
-      end else if (lnk_ready && send_position < replay.size()) begin
+      end else if (ready_view() && send_position < replay.size()) begin
         frame = replay[send_position];
         replay_sent[send_position]++;
         send_position++;
         command = 1'b1;
-      end else if (lnk_ready && !hold && spacing_count >= frame_spacing && pending.size() > 0
+      end else if (ready_view() && !hold && spacing_count >= frame_spacing && pending.size() > 0
                    && command_credits > 0 && (beat_credits > 0 || !request_write[pending[0]])) begin
         frame = build_frame();
         replay.push_back(frame);
         replay_sent.push_back(1);
+        history.push_back(frame);
+        if (history.size() > 4)
+          void'(history.pop_front());
+        epoch_frames++;
         send_position = replay.size();
         command = 1'b1;
         spacing_count = 0;
@@ -467,7 +525,7 @@ module tb_far_side
       if (stream_count % 2 == 0) begin
         next_frame();
         if (corrupt_idle_next && word_kind[int'((stream_count - 1) % STREAM_DEPTH)] == KIND_IDLE
-            && !restart_mode && lnk_ready) begin
+            && !restart_mode && ready_view()) begin
           corrupt_idle_next = 1'b0;
           stream_data[int'((stream_count - 1) % STREAM_DEPTH)][300] ^= 1'b1;
           if (mirror_enable) begin

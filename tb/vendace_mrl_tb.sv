@@ -15,6 +15,7 @@ module vendace_mrl_tb;
 
   localparam real RING_PERIOD_NS = 4.0;
   localparam int  RESET_CYCLES   = 72;
+  localparam int  SHORTEST_RESET = 64;
 
   real  core_period = 1.111;
   logic core_clk    = 1'b0;
@@ -249,6 +250,7 @@ module vendace_mrl_tb;
   endfunction
 
   function automatic void finish();
+    $display("run ends at %0.0f ns", $realtime);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -644,7 +646,65 @@ module vendace_mrl_tb;
     check(repeats == 1, $sformatf("%0d naks repeated after %0d cycles, expected 1", repeats, NAK_REPEAT_CYCLES));
     check_writes_done();
     check_quiet_counters();
+    relock_corrupt_replay();
     report_latency(1'b0);
+  endtask
+
+  // A frame is lost to a lock loss, and its replay after the relock nak is
+  // corrupted. Only idle frames follow, so the repeated nak alone recovers it.
+  // The far side sends nothing while lnk_ready is low, so the slice reset is
+  // asserted as the frame is on its way.
+  task automatic relock_corrupt_replay();
+    int          request;
+    longint      word;
+    logic [11:0] seq;
+    int          naks;
+    int          waited;
+    logic [31:0] crc_errors;
+    logic [31:0] value;
+    request = u_far.add_read(10'h3A5, 28'hFFF_FF05);
+    reg_read(REG_CRC_ERRORS, crc_errors);
+    u_far.mirror_enable = 1'b0;
+    naks = u_far.nak_cycles.size();
+    u_far.hold = 1'b1;
+    u_far.enqueue(request, 1);
+    word = u_far.last_command_word;
+    u_far.hold = 1'b0;
+    while (u_far.last_command_word == word)
+      @(posedge core_clk);
+    word = u_far.last_command_word;
+    seq  = u_far.last_command_seq;
+    u_far.fault_crc[seq] = 1;
+    while (lane_presented(1) < word - 1)
+      #0.05;
+    rx_rst_n[1] = 1'b0;
+    #(RESET_CYCLES * LANE_PERIOD_NS);
+    rx_rst_n[1] = 1'b1;
+
+    waited = 0;
+    while (u_far.nak_cycles.size() < naks + 2 && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(u_far.nak_cycles.size() >= naks + 2, $sformatf("%0d naks after relock with a corrupted replay, expected 2",
+                                                         u_far.nak_cycles.size() - naks));
+    if (u_far.nak_cycles.size() >= naks + 2) begin
+      $display("relock nak, then a repeat %0d cycles later", u_far.nak_cycles[naks+1] - u_far.nak_cycles[naks]);
+      check(u_far.nak_cycles[naks+1] - u_far.nak_cycles[naks] == NAK_REPEAT_CYCLES,
+            $sformatf("nak repeated after %0d cycles, expected %0d", u_far.nak_cycles[naks+1] - u_far.nak_cycles[naks],
+                      NAK_REPEAT_CYCLES));
+    end
+    check(u_far.nak_ack == 12'(seq - 1), $sformatf("nak acknowledges %0d, frame %0d was lost", u_far.nak_ack, seq));
+    drain(3000);
+    check(u_far.fault_crc[seq] == 0, "replay after the relock nak was not sent");
+    check(lnk_ack_seq == seq, $sformatf("lnk_ack_seq %0d after the replay of frame %0d", lnk_ack_seq, seq));
+    reg_read(REG_CRC_ERRORS, value);
+    check(value == crc_errors + 1, $sformatf("CRC_ERRORS rose by %0d, expected 1", value - crc_errors));
+    reg_read(REG_NAKS, value);
+    check(value == u_far.nak_cycles.size(), $sformatf("NAKS %0d, but %0d pulses on lnk_nak", value,
+                                                      u_far.nak_cycles.size()));
+    reg_read(REG_LOCK_LOSSES, value);
+    check(value == 1, $sformatf("LOCK_LOSSES %0d after one slice reset", value));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -873,6 +933,45 @@ module vendace_mrl_tb;
       drain(4000);
     end
 
+    // A read frame and a write frame lost to one slice reset, then idle frames
+    begin
+      longint      word;
+      logic [11:0] seq;
+      int          naks;
+      int          waited;
+      drain(3000);
+      repeat (30) @(posedge core_clk);
+      u_far.hold = 1'b1;
+      u_far.enqueue(u_far.request_total - 2, 2);
+      word = u_far.last_command_word;
+      u_far.hold = 1'b0;
+      while (u_far.last_command_word == word)
+        @(posedge core_clk);
+      word = u_far.last_command_word;
+      seq  = u_far.last_command_seq;
+      while (lane_presented(3) < word)
+        #0.05;
+      naks = u_far.nak_cycles.size();
+      rx_rst_n[3] = 1'b0;
+      while (u_far.last_command_word == word)
+        @(posedge core_clk);
+      check(u_far.last_command_seq == 12'(seq + 1), "write frame not sent behind the read frame");
+      #(RESET_CYCLES * LANE_PERIOD_NS);
+      rx_rst_n[3] = 1'b1;
+      waited = 0;
+      while (u_far.nak_cycles.size() == naks && waited < 10000) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      $display("rx_rst_n3 in frames %0d and %0d: nak %0d cycles after release", seq, 12'(seq + 1), waited);
+      check(waited < 10000, "no nak after rx_rst_n3 with only idle frames behind");
+      check(u_far.nak_ack == 12'(seq - 1), $sformatf("nak acknowledges %0d, frames %0d and %0d were lost",
+                                                     u_far.nak_ack, seq, 12'(seq + 1)));
+      drain(4000);
+      check(lnk_ack_seq == 12'(seq + 1), $sformatf("lnk_ack_seq %0d after both frames were replayed", lnk_ack_seq));
+      check_writes_done();
+    end
+
     // one more in mid-traffic
     begin
       int naks;
@@ -880,7 +979,7 @@ module vendace_mrl_tb;
       u_far.max_slots = 2;
       naks = u_far.nak_cycles.size();
       completions = u_checker.completions;
-      u_far.enqueue(4, u_far.request_total - 4);
+      u_far.enqueue(4, u_far.request_total - 6);
       while (u_checker.completions < completions + 2)
         @(posedge core_clk);
       pulse_rx_reset(2, RESET_CYCLES);
@@ -888,7 +987,7 @@ module vendace_mrl_tb;
       check(u_far.nak_cycles.size() > naks, "no nak after rx_rst_n2 in mid-traffic");
     end
     reg_read(REG_LOCK_LOSSES, value);
-    check(value == 5, $sformatf("LOCK_LOSSES %0d after five slice resets", value));
+    check(value == 6, $sformatf("LOCK_LOSSES %0d after six slice resets", value));
     report_latency(1'b0);
     report_counters();
   endtask
@@ -1147,6 +1246,245 @@ module vendace_mrl_tb;
     report_latency(1'b0);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Core resets against the far side's restart
+  // ---------------------------------------------------------------------------
+
+  task automatic wait_ack_count(int timeout);
+    int waited;
+    waited = 0;
+    while (!(u_far.pending.size() == 0 && u_far.replay.size() == 0) && waited < timeout) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(waited < timeout, $sformatf("frames not all acknowledged after %0d cycles", timeout));
+  endtask
+
+  task automatic check_no_drops();
+    logic [31:0] value;
+    for (int address = REG_CRC_ERRORS; address <= REG_NAKS; address++) begin
+      reg_read(8'(address), value);
+      check(value == 0, $sformatf("counter %02h is %0d during a restart", address, value));
+    end
+  endtask
+
+  // Commands left in the ingress queue by a core reset are lost with their credits.
+  task automatic restart_queued_commands();
+    int          queued;
+    int          restarts;
+    logic [31:0] value;
+    u_far.enqueue(0, 64);
+    wait_ack_count(4000);
+    repeat (20) @(posedge core_clk);
+    queued = CMD_CREDITS - u_far.command_credits;
+    $display("core reset with %0d commands in the ingress queue", queued);
+    check(queued > 0, "no command waits in the ingress queue before the core reset");
+    restarts = u_far.restarts;
+    pulse_core_reset(RESET_CYCLES);
+    check(u_far.restarts == restarts + 1, "lnk_restart did not rise during the core reset");
+    check(u_far.command_credits == CMD_CREDITS, "far side did not take full credits");
+    program_timing(1'b0);
+    wait_link(4000);
+    check(lnk_ack_seq == 12'hFFF, $sformatf("lnk_ack_seq %03h after the restart", lnk_ack_seq));
+    u_far.enqueue(96, 20);
+    drain(6000);
+    check(lnk_ack_seq == 12'(u_far.next_seq - 1), $sformatf("lnk_ack_seq %0d, last frame %0d since the restart",
+                                                            lnk_ack_seq, 12'(u_far.next_seq - 1)));
+    reg_read(REG_FRAMES_ACCEPTED, value);
+    check(value == u_far.next_seq, $sformatf("FRAMES_ACCEPTED %0d after the restart, %0d frames sent", value,
+                                             u_far.next_seq));
+  endtask
+
+  // Frames acknowledged before a core reset are sent again while lnk_restart
+  // is 1 and the slices are locked. They must be dropped without a trace.
+  task automatic restart_stale_replay();
+    int          naks;
+    int          waited;
+    logic [31:0] value;
+    frame_t      stale [$];
+    for (int i = 0; i < u_far.history.size(); i++)
+      stale.push_back(u_far.history[i]);
+    check(stale.size() > 1 && stale[0].seq == 12'd0, "no acknowledged frames from 0 on to send stale");
+    naks = u_far.nak_cycles.size();
+    u_far.restart_held = 1'b1;
+    pulse_core_reset(RESET_CYCLES);
+    program_timing(1'b0);
+    waited = 0;
+    while (!lnk_ready && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    check(lnk_ready && lnk_restart, $sformatf("lnk_ready %b lnk_restart %b before the stale frames", lnk_ready,
+                                             lnk_restart));
+    foreach (stale[i])
+      u_far.stale_queue.push_back(stale[i]);
+    u_far.stale_queue.push_back(stale[0]);
+    $display("%0d stale frames from sequence %0d to %0d sent during the restart", u_far.stale_queue.size(),
+             stale[0].seq, stale[stale.size() - 1].seq);
+    while (u_far.stale_queue.size() > 0)
+      @(posedge core_clk);
+    repeat (60) @(posedge core_clk);
+    check(lnk_restart && lnk_ack_seq == 12'hFFF, $sformatf("lnk_restart %b lnk_ack_seq %03h after stale frames",
+                                                           lnk_restart, lnk_ack_seq));
+    check_no_drops();
+    reg_read(REG_FRAMES_ACCEPTED, value);
+    check(value == 0, $sformatf("FRAMES_ACCEPTED %0d from stale frames", value));
+
+    u_far.restart_held = 1'b0;
+    wait_link(4000);
+    check(lnk_ack_seq == 12'hFFF, $sformatf("lnk_ack_seq %03h when the restart ended", lnk_ack_seq));
+    check(u_far.nak_cycles.size() == naks, "lnk_nak before the restart ended");
+    u_far.enqueue(116, 20);
+    fork
+      begin
+        while (lnk_ack_seq == 12'hFFF)
+          @(posedge core_clk);
+        check(lnk_ack_seq == 12'd0, $sformatf("first frame accepted after the restart is %0d", lnk_ack_seq));
+      end
+      drain(6000);
+    join
+    check(u_far.nak_cycles.size() == naks, "lnk_nak after the restart");
+  endtask
+
+  // The far side sees lnk_restart 63 cycles late, the slowest it may. A second
+  // core reset starts as the first restart ends, so the far side sends command
+  // frames between the two and restart frames long after the second rise.
+  task automatic double_core_reset();
+    int restarts;
+    int epoch;
+    bit between;
+    bit done;
+    drain(4000);
+    repeat (100) @(posedge core_clk);
+    u_far.link_delay = 63;
+    repeat (70) @(posedge core_clk);
+    u_far.hold = 1'b1;
+    u_far.enqueue(136, 20);
+    restarts = u_far.restarts;
+    epoch = restarts + 2;
+
+    u_far.restart_held = 1'b1;
+    pulse_core_reset(RESET_CYCLES);
+    program_timing(1'b0);
+    while (u_far.restarts == restarts || !lnk_ready)
+      @(posedge core_clk);
+    u_far.hold = 1'b0;
+    u_far.restart_held = 1'b0;
+    while (lnk_restart)
+      @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b0;
+    $display("second core reset as lnk_restart fell at cycle %0d", core_cycle);
+    done = 1'b0;
+    fork
+      begin
+        repeat (SHORTEST_RESET) @(posedge core_clk);
+        #0.2;
+        core_rst_n = 1'b1;
+        program_timing(1'b0);
+        wait_link(6000);
+        drain(6000);
+        done = 1'b1;
+      end
+      begin
+        bit previous;
+        previous = 1'b0;
+        while (!done) begin
+          @(posedge core_clk);
+          if (lnk_ack_seq != 12'hFFF && !(u_far.restarts == epoch && u_far.epoch_frames > 0))
+            report_error($sformatf("frame %0d accepted before the far side restarted a second time", lnk_ack_seq));
+          if (previous && !lnk_restart) begin
+            check(u_far.restarts == epoch && u_far.first_restart_word >= 0,
+                  "second restart ended before the far side saw it");
+            for (int lane = 0; lane < 4; lane++)
+              check(lane_presented(lane) > u_far.first_restart_word,
+                    $sformatf("second restart ended before lane %0d showed a restart frame sent after it", lane));
+          end
+          previous = lnk_restart;
+        end
+      end
+    join
+    $display("%0d command frames sent between the two core resets", u_far.last_epoch_frames);
+    check(u_far.restarts == epoch, $sformatf("%0d restarts seen by the far side, expected 2", u_far.restarts - restarts));
+    check(u_far.last_epoch_frames > 0, "no command frame was sent between the two core resets");
+    repeat (100) @(posedge core_clk);
+    u_far.link_delay = 0;
+  endtask
+
+  task automatic run_restart();
+    u_far.load("restart");
+    bring_up(1'b0);
+    restart_queued_commands();
+    restart_stale_replay();
+    double_core_reset();
+    check_link_counters();
+    check_writes_done();
+    report_latency(1'b0);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Column spacing and read-to-write turnaround at their limits
+  // ---------------------------------------------------------------------------
+
+  task automatic run_turnaround();
+    dram_timing_t value;
+    bit           got;
+    logic [1:0]   status;
+    logic [31:0]  result;
+    u_far.load("turnaround");
+    u_far.max_slots = 1;
+    wait (core_rst_n && ring_rst_n);
+    repeat (6) @(posedge ring_clk);
+
+    // tRTW one below READ_LATENCY - WRITE_LATENCY + 2 must keep TIMING_VALID clear
+    value = TIMING_DEFAULT;
+    value.trcd          = 2;
+    value.read_latency  = 16;
+    value.write_latency = 7;
+    value.trtw          = 10;
+    reg_write(REG_TRCD, value.trcd);
+    reg_write(REG_READ_LATENCY, value.read_latency);
+    reg_write(REG_WRITE_LATENCY, value.write_latency);
+    reg_write(REG_TRTW, value.trtw);
+    u_ring.access(1'b1, REG_CTRL, 32'h3, got, status, result);
+    check(got && status == RING_ERROR && result == 32'h2,
+          $sformatf("CTRL write with tRTW %0d: response %0d status %0d value %0d", value.trtw, got, status, result));
+    reg_read(REG_CTRL, result);
+    check(result == 32'h2, $sformatf("CTRL %0d after a refused write", result));
+    value.trtw = 11;
+    reg_write(REG_TRTW, value.trtw);
+    u_dram.set_timing(value);
+    u_dram.commands_allowed = 1'b1;
+    reg_write(REG_CTRL, 32'h3);
+    wait_link(4000);
+    u_far.mirror_enable = 1'b1;
+    while (!u_dram.started)
+      @(posedge core_clk);
+    repeat (100) @(posedge core_clk);
+
+    // one read to an idle bank
+    u_far.enqueue(0, 1);
+    drain(3000);
+    $display("ACT to RDA of a single read: %0d cycles, tRCD %0d", u_dram.last_act_to_column, value.trcd);
+    check(u_dram.last_act_to_column == value.trcd,
+          $sformatf("RDA %0d cycles after its ACT on an idle bank, tRCD %0d", u_dram.last_act_to_column, value.trcd));
+
+    // read, write, read in one frame
+    u_far.max_slots = 3;
+    u_far.enqueue(1, 12);
+    drain(4000);
+    $display("closest RDA to WRA: %0d cycles, tRTW %0d", u_dram.min_read_to_write, value.trtw);
+    check(u_dram.min_read_to_write == value.trtw,
+          $sformatf("closest RDA to WRA %0d cycles, expected tRTW %0d", u_dram.min_read_to_write, value.trtw));
+
+    u_far.max_slots = 7;
+    u_far.enqueue(13, u_far.request_total - 13);
+    drain(4000);
+    check_writes_done();
+    check_quiet_counters();
+    report_latency(1'b1);
+  endtask
+
   // ===========================================================================
   // CRC against the reference model's frames
   // ===========================================================================
@@ -1210,6 +1548,8 @@ module vendace_mrl_tb;
       "write_collide":   run_write_collide();
       "ingress_latency": run_ingress_latency();
       "malformed":       run_malformed();
+      "restart":         run_restart();
+      "turnaround":      run_turnaround();
       default:           report_error($sformatf("unknown test %s", test));
     endcase
     finish();

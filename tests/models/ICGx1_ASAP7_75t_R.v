@@ -1,0 +1,23 @@
+// =============================================================================
+// ICGx1_ASAP7_75t_R.v : clock gate cell for four-state simulation
+// =============================================================================
+
+`timescale 1ns/1ps
+
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latch;
+
+  // latch open while the clock is low
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
