@@ -466,8 +466,9 @@ or half-complete an access.
 
 Registers are 32 bits wide at word addresses on the ring. A write to an unknown
 or read-only address, a value outside the legal range, or a write to a timing
-register while ``CTRL.TIMING_VALID`` is 1 returns ERROR and changes nothing. A
-read of an unknown address returns ERROR with data 0. The map is given below.
+register while ``CTRL.TIMING_VALID`` is 1 returns ERROR and changes nothing. So
+does a write that sets ``CTRL.TIMING_VALID`` while TRTW + WRITE_LATENCY is below
+READ_LATENCY + 2. A read of an unknown address returns ERROR with data 0. The map is given below.
 All registers are reset by ``core_rst_n`` only.
 
 .. list-table::

@@ -823,9 +823,11 @@ tRFC, REF to ACT                    TRFC           312      2 to 1023
 tREFI, refresh interval             TREFI          7020     1024 to 65535
 ==================================  =============  =======  =============
 
-The block does not check relations between parameters. For a correct DRAM the
-programmed set must meet them, for example tRC of at least tRAS + tRP and tRTW of
-at least RL - WL + 2 plus the bus turnaround.
+The block checks one relation between parameters. A write that sets
+``CTRL.TIMING_VALID`` is refused with status ERROR when tRTW + WL is below
+RL + 2, because a write burst could then start while the read burst before it is
+still on the data bus. Every other relation of a correct DRAM is left to the
+programmed set, for example tRC of at least tRAS + tRP.
 
 10.3 Rules
 ----------
