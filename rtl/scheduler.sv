@@ -159,12 +159,29 @@ module scheduler
     end
   end
 
+  // The bank and class are reset, unlike the rest of the entry, because they
+  // select its readiness and synthesis can fold that select ahead of the valid
+  // bit. Unreset, they leave the DFI command unknown in a gate simulation.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      entry_write <= '0;
+      for (int i = 0; i < ENTRIES; i++) begin
+        entry_bank[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (insert_onehot[i]) begin
+          entry_write[i] <= sched_in_write;
+          entry_bank[i]  <= sched_in_bank;
+        end
+      end
+    end
+  end
+
   // a write carries its write-buffer slot in the ROB slot field
   always_ff @(posedge core_clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (insert_onehot[i]) begin
-        entry_write[i] <= sched_in_write;
-        entry_bank[i]  <= sched_in_bank;
         entry_row[i]   <= sched_in_row;
         entry_col[i]   <= sched_in_col;
         entry_slot[i]  <= sched_in_write ? {1'b0, sched_in_wb_slot} : sched_in_rob_slot;
