@@ -1,0 +1,41 @@
+# =============================================================================
+# Makefile : build, test and sign-off targets for vendace_mrl
+# =============================================================================
+
+SHELL      := /bin/bash
+BUILD      := build
+DESIGN     := vendace_mrl
+SIGNOFF    := signoff/$(DESIGN).toml
+NUM_CORES  ?= 4
+export TMPDIR ?= /tmp
+
+.PHONY: all ci check-lock gray bench model synth place route final views signoff signoff-early clean
+
+all: final
+
+include mk/bench.mk
+include mk/model.mk
+include mk/flow.mk
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+ci: gray
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	$(MAKE) ci-place
+	signoff run $(SIGNOFF) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+	$(MAKE) check-floorplan
+
+gray:
+	tests/run_gray_pointer_test.sh
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+signoff: final
+	signoff run $(SIGNOFF)
+
+clean:
+	rm -rf $(BUILD)/*

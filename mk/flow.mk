@@ -1,0 +1,119 @@
+# ==============================================================================
+# flow.mk : flow stages rerun on content, and the CI flow check
+# ==============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+WORK_HOME    ?= $(PROJECT_ROOT)/build/flow
+STAMP_DIR     = $(WORK_HOME)/stamps
+RESULTS       = $(WORK_HOME)/results/asap7/vendace_mrl/base
+LOGS          = $(WORK_HOME)/logs/asap7/vendace_mrl/base
+
+export TMPDIR = /tmp
+
+ORFS = $(MAKE) --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_HOME=$(FLOW_HOME)
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+CONFIG = $(PROJECT_ROOT)/flow/config.mk
+
+SYNTH_INPUTS     = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) \
+                   $(PROJECT_ROOT)/flow/clock_gate.v \
+                   $(PROJECT_ROOT)/constraints/vendace_mrl_func.sdc
+FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/, \
+                   floorplan.tcl pin_place.tcl scan_swap.tcl macro_place.tcl tapcell.tcl pdn.tcl)
+PLACE_INPUTS     = $(addprefix $(PROJECT_ROOT)/flow/, scan_stitch.tcl global_connect.tcl)
+CTS_INPUTS       = $(addprefix $(PROJECT_ROOT)/flow/, pre_cts.tcl post_cts.tcl)
+ROUTE_INPUTS     = $(PROJECT_ROOT)/flow/global_connect.tcl
+FINAL_INPUTS     = $(PROJECT_ROOT)/flow/final_rc.tcl
+
+# Each stage also hashes its own sections of config.mk, between the ruled
+# titles named here, so a placement setting does not restart synthesis.
+SYNTH_SECTIONS     = Design|Libraries and corners|Synthesis
+FLOORPLAN_SECTIONS = Floorplan
+PLACE_SECTIONS     = Placement
+CTS_SECTIONS       = Clock tree
+ROUTE_SECTIONS     = Routing and finishing
+FINAL_SECTIONS     = Routing and finishing
+
+config_sections = awk 'ruler && /^\# [A-Z]/ { keep = ($$$$0 ~ /^\# ($(1))$$$$/) } { ruler = /^\# -+$$$$/ } keep' $(CONFIG)
+
+# A stage's stamp holds the hash of its inputs' contents and of the stage
+# before it, and is rewritten only when that hash changes. Dates alone never
+# start a stage.
+define content_stamp
+$(STAMP_DIR)/$(1).hash: FORCE $(if $(2),$(STAMP_DIR)/$(2).hash)
+	@mkdir -p $(STAMP_DIR)
+	@{ $(if $(2),cat $(STAMP_DIR)/$(2).hash;) \
+	   $(call config_sections,$(3)); \
+	   for file in $(4); do echo "$$$$file"; sha256sum < "$$$$file"; done; } \
+	   | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,,$(SYNTH_SECTIONS),$(SYNTH_INPUTS)))
+$(eval $(call content_stamp,floorplan,synth,$(FLOORPLAN_SECTIONS),$(FLOORPLAN_INPUTS)))
+$(eval $(call content_stamp,place,floorplan,$(PLACE_SECTIONS),$(PLACE_INPUTS)))
+$(eval $(call content_stamp,cts,place,$(CTS_SECTIONS),$(CTS_INPUTS)))
+$(eval $(call content_stamp,route,cts,$(ROUTE_SECTIONS),$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,final,route,$(FINAL_SECTIONS),$(FINAL_INPUTS)))
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+.PHONY: synth floorplan place cts route final FORCE
+
+synth:     $(STAMP_DIR)/synth.done
+floorplan: $(STAMP_DIR)/floorplan.done
+place:     $(STAMP_DIR)/place.done
+cts:       $(STAMP_DIR)/cts.done
+route:     $(STAMP_DIR)/route.done
+final:     $(STAMP_DIR)/final.done
+
+# The clock period file is made from the SDC by date, so it is removed first.
+$(STAMP_DIR)/synth.done: $(STAMP_DIR)/synth.hash
+	rm -f $(RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(STAMP_DIR)/floorplan.done: $(STAMP_DIR)/floorplan.hash $(STAMP_DIR)/synth.done
+	$(ORFS) do-floorplan
+	touch $@
+
+$(STAMP_DIR)/place.done: $(STAMP_DIR)/place.hash $(STAMP_DIR)/floorplan.done
+	$(ORFS) do-place
+	touch $@
+
+$(STAMP_DIR)/cts.done: $(STAMP_DIR)/cts.hash $(STAMP_DIR)/place.done
+	$(ORFS) do-cts
+	touch $@
+
+$(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash $(STAMP_DIR)/cts.done
+	$(ORFS) do-route
+	touch $@
+
+$(STAMP_DIR)/final.done: $(STAMP_DIR)/final.hash $(STAMP_DIR)/route.done
+	$(ORFS) do-final
+	touch $@
+
+# ------------------------------------------------------------------------------
+# CI: flow through global placement
+# ------------------------------------------------------------------------------
+
+# Global placement stitches the chains, so the checks read its database.
+PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: ci-place check-floorplan
+ci-place: $(STAMP_DIR)/floorplan.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	cd $(PROJECT_ROOT) && for mode in func shift; do \
+	    CHECK_MODE=$$mode RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -threads 4 -exit scripts/check_flow.tcl || exit 1; done
+
+check-floorplan:
+	cd $(PROJECT_ROOT) && CHECK_ODB=$(PLACED_ODB) \
+	    openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
