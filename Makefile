@@ -9,13 +9,14 @@ SIGNOFF    := signoff/$(DESIGN).toml
 NUM_CORES  ?= 4
 export TMPDIR ?= /tmp
 
-.PHONY: all ci check-lock gray bench model synth place route final views signoff signoff-early clean
+.PHONY: all ci check-lock gray bench model synth place route final views signoff signoff-early own-checks clean
 
 all: final
 
 include mk/bench.mk
 include mk/model.mk
 include mk/flow.mk
+include mk/checks.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -34,8 +35,10 @@ gray:
 # Sign-off
 # -----------------------------------------------------------------------------
 
+# The project's own checks run after the command whatever its verdict, and
+# the target fails if either failed.
 signoff: final
-	signoff run $(SIGNOFF)
+	signoff run $(SIGNOFF); status=$$?; $(MAKE) own-checks && exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -51,12 +51,13 @@ source /opt/signoff/sdc.tcl
 # Receive slices, rx_clk0 to rx_clk3 (west)
 # ------------------------------------------------------------------------------
 
-# The functional port budgets are kept in shift, where the 10 ns period meets
-# them with room to spare.
+# The functional budget is kept in shift, counted from the registers' mean
+# arrival like the other ports, since no eye is sampled at 10 ns.
 foreach k {0 1 2 3} {
     set slice_inputs [get_ports [list rx_data${k}* rx_valid$k rx_marker$k]]
-    set_input_delay -clock rx_clk$k -min 60  $slice_inputs
-    set_input_delay -clock rx_clk$k -max 450 $slice_inputs
+    set lane_edge    [at_mean_arrival rx_clk$k]
+    set_input_delay {*}$lane_edge -min 60  $slice_inputs
+    set_input_delay {*}$lane_edge -max 450 $slice_inputs
 }
 
 # ------------------------------------------------------------------------------
@@ -148,16 +149,28 @@ proc registers_named {pattern {except ""}} {
 
 # Gray write pointers into the core. Each bit is held to 500 ps at its first
 # synchronizer flop, which keeps the bit-to-bit spread inside 100 ps.
-set gray_first [registers_named *u_sync_write_pointer*stage1*]
-set_max_delay 500 -ignore_clock_latency -to $gray_first
-set_false_path -hold -to $gray_first
+set lane_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+set gray_first  [registers_named *u_sync_write_pointer*stage1*]
+set_max_delay 500 -ignore_clock_latency -from $lane_clocks -to $gray_first
+set_false_path -hold -from $lane_clocks -to $gray_first
 
 # Every other two-flop synchronizer (reset handshakes, ring request and
 # acknowledge, reset indications) samples a level that is held for many
 # cycles, so its first stage is bounded to 1 ns.
-set level_first [registers_named *u_sync*stage1* u_sync_write_pointer]
-set_max_delay 1000 -ignore_clock_latency -to $level_first
-set_false_path -hold -to $level_first
+# Each group is named with the clocks it samples from, so the scan path into
+# a first stage from its own domain keeps its hold check.
+set core_first [concat [registers_named *u_sync_write_reset*stage1*] \
+                       [registers_named u_sync_ring_to_core*stage1*]]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks {rx_clk* ring_clk}] -to $core_first
+set_false_path -hold -from [get_clocks {rx_clk* ring_clk}] -to $core_first
+
+set lane_first [registers_named *u_sync_read_reset*stage1*]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_first
+set_false_path -hold -from [get_clocks core_clk] -to $lane_first
+
+set ring_first [registers_named u_sync_core_to_ring*stage1*]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_first
+set_false_path -hold -from [get_clocks core_clk] -to $ring_first
 
 # Elastic buffer entries are read in the core only after their pointer step
 # has passed two synchronizer flops, so the data needs just a bound.
@@ -165,12 +178,12 @@ set buffer_entries [registers_named *u_rx_slice*g_entry*entry*]
 set_max_delay 1000 -ignore_clock_latency -from $buffer_entries -to [get_clocks core_clk]
 set_false_path -hold -from $buffer_entries -to [get_clocks core_clk]
 
-# Register access fields are held by the ring node while its request is high,
-# and read data and status by the registers while the acknowledge is high.
+# Register access fields held by the ring node while its request is high
 set ring_registers [registers_named u_ring_node.*]
 set_max_delay 1000 -ignore_clock_latency -from $ring_registers -to [get_clocks core_clk]
 set_false_path -hold -from $ring_registers -to [get_clocks core_clk]
 
+# Read data and status held by the registers while the acknowledge is high
 set core_registers [registers_named u_registers.*]
 set_max_delay 1000 -ignore_clock_latency -from $core_registers -to [get_clocks ring_clk]
 set_false_path -hold -from $core_registers -to [get_clocks ring_clk]

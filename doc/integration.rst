@@ -92,7 +92,7 @@ West     ``rsp_*``, ``lnk_*``                              core_clk    400 ps ou
 East     ``dfi_*`` outputs                                 core_clk    400 ps output delay
 East     ``dfi_rddata``, ``dfi_rddata_valid``              core_clk    445 ps input delay
 South    ``ring_in_*``, ``ring_out_*``                     ring_clk    2.0 ns input and output delay
-South    ``scan_in``, ``scan_out``                         chain's     5.0 ns each way in shift
+South    ``scan_in``, ``scan_out``                         chain's     4.0 ns each way in shift
 =======  ===============================================  ==========  ===================================
 
 All outputs are driven from registers and all core-clock inputs are
@@ -127,12 +127,47 @@ rest on the typical-only macro views are estimates.
 The block has one supply pair, VDD and VSS, brought out on M9 over the block.
 Its grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps and an M8 and
 M9 mesh, and no signal uses M8 or M9. The block assumes that the chip feeds it
-from a power-bump array over the block, at the pitch stated in the README, and
-not from the edges. The block's static IR drop is held to 2% per rail with the
-bumps as ideal sources. Drops at chip level, in the bumps and the package add to
-it, so the chip's budget must leave the block this share. The macros are
-counted at 4 mW per regfile and 3 mW per single-port macro, 41 mW in all, of
-which 32 mW is in the ROB column at the south-east.
+from a power-bump array over the block, and not from the edges. The block's
+static IR drop is held to 2% per rail (14 mV at 0.7 V) with the bumps as ideal
+sources. Drops at chip level, in the bumps and the package add to it, so the
+chip's budget must leave the block this share. The macros are counted at 4 mW
+per regfile and 3 mW per single-port macro, 41 mW in all, of which 32 mW is in
+the ROB column at the south-east.
+
+6.1 Bump array
+--------------
+
+The bump pitch is set by the densest region. The block draws about 2.6 W/mm2
+on average, but the ROB column draws 32 mW in 16.7 by 134.4 um, about 14 W/mm2
+or 46 mA per rail. For a given mesh the drop between feed points grows with the
+current density and the square of their spacing, so the column needs a pitch
+about 2.3 times finer than the block average would allow (the square root of
+14 over 2.6). One pitch is used over the whole block, and it is taken from the
+column.
+
+The bumps stand at a pitch of 21.6 um in both directions, equal to the M9 strap
+pitch, so that every bump lands on one strap pair. VDD and VSS alternate along
+every row and column. Each rail then has a bump every 43.2 um along a row or
+column and every 30.5 um on the diagonal, and no point of the ROB column lies
+more than about 15 um from a feed point of either rail. The array is summarized
+in the table below.
+
+==========================  ========================================
+Item                        Value
+==========================  ========================================
+Bump pitch                  21.6 um in x and y
+Array                       6 columns by 12 rows
+Bumps per rail              36
+Feed point                  centre of the rail's M9 strap
+Mean current per bump       about 3.5 mA
+==========================  ========================================
+
+A pitch this fine needs fine-pitch micro-bumps or hybrid bonding at chip level,
+and the chip must provide it or a denser feed. The IR-drop check of the sign-off
+takes one feed point per bump from ``signoff/vendace_mrl_bumps.toml``, which
+``scripts/bump_sources.py`` writes from the power-grid script and the core
+area. Should the drop over the ROB column exceed 2%, the ROB pairs are split
+into two groups before the pitch is reduced.
 
 7 What the neighbours must match
 ================================
