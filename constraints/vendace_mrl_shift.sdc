@@ -158,16 +158,19 @@ set_false_path -hold -from $lane_clocks -to $gray_first
 # acknowledge, reset indications) samples a level that is held for many
 # cycles, so its first stage is bounded to 1 ns.
 # Each group is named with the clocks it samples from, so the scan path into
-# a first stage from its own domain keeps its hold check.
+# a first stage from its own domain keeps its hold check. Write-side reset
+# levels and ring request levels come into the core first.
 set core_first [concat [registers_named *u_sync_write_reset*stage1*] \
                        [registers_named u_sync_ring_to_core*stage1*]]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks {rx_clk* ring_clk}] -to $core_first
 set_false_path -hold -from [get_clocks {rx_clk* ring_clk}] -to $core_first
 
+# Read-side reset level into each lane domain
 set lane_first [registers_named *u_sync_read_reset*stage1*]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_first
 set_false_path -hold -from [get_clocks core_clk] -to $lane_first
 
+# Acknowledge and core reset indication into the ring domain
 set ring_first [registers_named u_sync_core_to_ring*stage1*]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to $ring_first
 set_false_path -hold -from [get_clocks core_clk] -to $ring_first

@@ -21,10 +21,13 @@ TB_FILES    := tb/vendace_tb_pkg.sv tb/tb_lane_driver.sv tb/tb_far_side.sv tb/tb
 # Build
 # -----------------------------------------------------------------------------
 
+# The C++ is split into small functions and compiled at -O1 to keep the
+# build short, and the runs take under a second each.
 $(BENCH_DIR)/$(BENCH_TOP): $(RTL_FILES) $(TB_FILES)
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module $(BENCH_TOP) -j $(NUM_CORES) --Mdir $(BENCH_DIR)/obj \
+	  --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
 	  -o ../$(BENCH_TOP) $(RTL_FILES) $(TB_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 

@@ -391,7 +391,7 @@ def requests_restart(rng):
 
 
 def requests_turnaround_edge(rng):
-    """One read to an idle bank, then read, write, read triples at the turnaround limit."""
+    """One read to an idle bank, read, write, read triples at the turnaround limit, then exact spacings."""
     def read(bank):
         return dict(write=False, tag=rng.randrange(1024), address=random_address(rng, [bank]), data=0)
 
@@ -405,6 +405,13 @@ def requests_turnaround_edge(rng):
     for request in list(requests):
         if request["write"]:
             requests.append(dict(write=False, tag=rng.randrange(1024), address=request["address"], data=0))
+
+    # Exact spacings, once for each of two timing sets: a write and a read in
+    # bank group 1, then a write to bank 6 and its read-back.
+    for _ in range(2):
+        requests += [write(4), read(5)]
+        written = write(6)
+        requests += [written, dict(write=False, tag=rng.randrange(1024), address=written["address"], data=0)]
     return requests
 
 
@@ -573,7 +580,7 @@ def generate(directory):
     os.makedirs(directory, exist_ok=True)
     written = [crc_vector_file(directory, random.Random(1)), ring_file(directory, random.Random(2))]
     runs = {
-        "workload": lambda rng: requests_reads(rng, 1024),
+        "workload": lambda rng: requests_reads(rng, 6144),
         "mixed": lambda rng: requests_mixed(rng, 240, 20, 0.4) + requests_turnaround(rng, 48),
         "crc_replay": lambda rng: requests_mixed(rng, 320, 40, 0.3),
         "skew": lambda rng: requests_reads(rng, 200),

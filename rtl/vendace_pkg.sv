@@ -8,7 +8,7 @@ package vendace_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
 
-  localparam int EB_DEPTH        = 8;
+  localparam int EB_DEPTH        = 6;
   localparam int LANE_WIDTH      = 128;
   localparam int SLICES          = 4;
   localparam int WORD_WIDTH      = 512;

@@ -81,6 +81,9 @@ module tb_dram
   // tightest spacings seen, for the runs that press them
   longint last_act_to_column = -1;
   longint min_read_to_write  = 1_000_000;
+  longint last_write_to_read = -1;
+  longint act_wait [BANKS];
+  longint startup_delays [$];
 
   // data phases expected at the pins, keyed by cycle
   logic [28:0] read_phase  [longint];
@@ -109,6 +112,7 @@ module tb_dram
       bank_act[b]       = LONG_AGO;
       bank_precharge[b] = LONG_AGO;
       bank_row[b]       = '0;
+      act_wait[b]       = -1;
     end
     for (int g = 0; g < GROUPS; g++) begin
       last_act_group[g] = LONG_AGO;
@@ -196,30 +200,76 @@ module tb_dram
     return cycle - earlier;
   endfunction
 
-  function automatic void check_act(int bank, int group, logic [16:0] row);
+  // Empty when an ACT to the bank would keep every rule in this cycle. The
+  // compares are signed because an auto-precharge can start in the future.
+  function automatic string act_blocker(int bank, int group);
     if (state_unknown)
-      rule("ACT before the first PREA");
+      return "ACT before the first PREA";
     if (bank_open[bank])
-      rule($sformatf("ACT to open bank %0d", bank));
-    if (since(bank_precharge[bank]) < timing.trp)
-      rule($sformatf("ACT to bank %0d %0d cycles after its precharge, tRP %0d",
-                     bank, since(bank_precharge[bank]), timing.trp));
-    if (since(bank_act[bank]) < timing.trc)
-      rule($sformatf("ACT to bank %0d %0d cycles after its ACT, tRC %0d", bank, since(bank_act[bank]), timing.trc));
+      return $sformatf("ACT to open bank %0d", bank);
+    if (since(bank_precharge[bank]) < longint'(timing.trp))
+      return $sformatf("ACT to bank %0d %0d cycles after its precharge, tRP %0d", bank, since(bank_precharge[bank]),
+                       timing.trp);
+    if (since(bank_act[bank]) < longint'(timing.trc))
+      return $sformatf("ACT to bank %0d %0d cycles after its ACT, tRC %0d", bank, since(bank_act[bank]), timing.trc);
     for (int g = 0; g < GROUPS; g++) begin
-      if (g == group && since(last_act_group[g]) < timing.trrd_l)
-        rule($sformatf("ACT %0d cycles after an ACT in group %0d, tRRD_L %0d", since(last_act_group[g]), g,
-                       timing.trrd_l));
-      if (g != group && since(last_act_group[g]) < timing.trrd_s)
-        rule($sformatf("ACT %0d cycles after an ACT in group %0d, tRRD_S %0d", since(last_act_group[g]), g,
-                       timing.trrd_s));
+      if (g == group && since(last_act_group[g]) < longint'(timing.trrd_l))
+        return $sformatf("ACT %0d cycles after an ACT in group %0d, tRRD_L %0d", since(last_act_group[g]), g,
+                         timing.trrd_l);
+      if (g != group && since(last_act_group[g]) < longint'(timing.trrd_s))
+        return $sformatf("ACT %0d cycles after an ACT in group %0d, tRRD_S %0d", since(last_act_group[g]), g,
+                         timing.trrd_s);
     end
-    if (act_window.size() == 4 && since(act_window[0]) < timing.tfaw)
-      rule($sformatf("fifth ACT within %0d cycles, tFAW %0d", since(act_window[0]), timing.tfaw));
-    if (since(last_ref) < timing.trfc)
-      rule($sformatf("ACT %0d cycles after REF, tRFC %0d", since(last_ref), timing.trfc));
-    if (since(last_prea) < timing.trp)
-      rule($sformatf("ACT %0d cycles after PREA, tRP %0d", since(last_prea), timing.trp));
+    if (act_window.size() == 4 && since(act_window[0]) < longint'(timing.tfaw))
+      return $sformatf("fifth ACT within %0d cycles, tFAW %0d", since(act_window[0]), timing.tfaw);
+    if (since(last_ref) < longint'(timing.trfc))
+      return $sformatf("ACT %0d cycles after REF, tRFC %0d", since(last_ref), timing.trfc);
+    if (since(last_prea) < longint'(timing.trp))
+      return $sformatf("ACT %0d cycles after PREA, tRP %0d", since(last_prea), timing.trp);
+    return "";
+  endfunction
+
+  // Admission is in request order, so every request older than the one
+  // activated is in the scheduler. Refresh, precharge-all, start-up and a
+  // cleared TIMING_VALID hold back all ACTs alike, so the only reasons left
+  // to pass over an older request are its bank order and the rules above.
+  function automatic void check_oldest(int bank);
+    bit     bank_seen [BANKS];
+    int     chosen;
+    string  problem;
+    chosen = -1;
+    foreach (requests[i])
+      if (chosen < 0 && requests[i].address[3:0] == 4'(bank))
+        chosen = i;
+    if (chosen < 0) begin
+      rule($sformatf("ACT to bank %0d with no request waiting for it", bank));
+      return;
+    end
+    for (int b = 0; b < BANKS; b++)
+      bank_seen[b] = 1'b0;
+    for (int i = 0; i < chosen; i++) begin
+      int other;
+      other = int'(requests[i].address[3:0]);
+      if (!bank_seen[other]) begin
+        bank_seen[other] = 1'b1;
+        problem = act_blocker(other, other / 4);
+        if (problem == "") begin
+          rule($sformatf("ACT for line %07h while the older request for line %07h could be activated",
+                         requests[chosen].address, requests[i].address));
+          return;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void check_act(int bank, int group, logic [16:0] row);
+    string problem;
+    problem = act_blocker(bank, group);
+    if (problem != "")
+      rule(problem);
+    else
+      check_oldest(bank);
+    act_wait[bank] = since(bank_precharge[bank]);
 
     bank_open[bank]      = 1'b1;
     bank_act[bank]       = cycle;
@@ -263,6 +313,7 @@ module tb_dram
       write_phase[cycle + timing.write_latency + 1] = {1'b0, line_address};
       wra_count++;
     end else begin
+      last_write_to_read = since(last_wra_group[group]);
       for (int g = 0; g < GROUPS; g++) begin
         if (g == group && since(last_wra_group[g]) < timing.write_latency + 2 + timing.twtr_l)
           rule($sformatf("RDA %0d cycles after WRA in group %0d, WL + 2 + tWTR_L %0d", since(last_wra_group[g]),
@@ -296,6 +347,7 @@ module tb_dram
     last_prea = cycle;
     prea_count++;
     if (startup_pending) begin
+      startup_delays.push_back(since(reset_release));
       if (since(reset_release) < STARTUP_CYCLES)
         rule($sformatf("startup PREA %0d cycles after reset release, expected at least %0d",
                        since(reset_release), STARTUP_CYCLES));
@@ -311,7 +363,7 @@ module tb_dram
     for (int b = 0; b < BANKS; b++) begin
       if (bank_open[b])
         rule($sformatf("REF with bank %0d open", b));
-      else if (since(bank_precharge[b]) < timing.trp)
+      else if (since(bank_precharge[b]) < longint'(timing.trp))
         rule($sformatf("REF %0d cycles after precharge of bank %0d, tRP %0d", since(bank_precharge[b]), b,
                        timing.trp));
     end
@@ -329,10 +381,16 @@ module tb_dram
   // Pins are judged once the power-on reset has reached the outputs.
   bit powered = 1'b0;
 
+  // The data-phase shift registers have no reset and are clear only after
+  // 64 cycles of the first reset. The data enables are judged from then on.
+  bit data_powered = 1'b0;
+
   always @(posedge core_clk) begin
     cycle++;
     if (!core_rst_n && cycle > 4)
       powered = 1'b1;
+    if (!core_rst_n && cycle > SHORTEST_RESET + 4)
+      data_powered = 1'b1;
 
     // reset tracking
     if (!core_rst_n && !in_reset) begin
@@ -353,7 +411,7 @@ module tb_dram
                      read_phase[cycle][27:0], write_phase[cycle][27:0]));
 
     // write data phases
-    if (!powered) begin
+    if (!data_powered) begin
     end else if (write_phase.exists(cycle)) begin
       if (!dfi_wrdata_en)
         rule($sformatf("WRA to line %07h got no dfi_wrdata_en", write_phase[cycle][27:0]));
@@ -367,7 +425,7 @@ module tb_dram
     end
 
     // read enables and the PHY return
-    if (!powered) begin
+    if (!data_powered) begin
     end else if (read_phase.exists(cycle)) begin
       if (!dfi_rddata_en) begin
         rule($sformatf("RDA of line %07h got no dfi_rddata_en", read_phase[cycle][27:0]));

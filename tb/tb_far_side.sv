@@ -26,9 +26,9 @@ module tb_far_side
   // Requests
   // ===========================================================================
 
-  localparam int MAX_REQUESTS = 2048;
+  localparam int MAX_REQUESTS = 8192;
   localparam int MAX_BEATS    = 512;
-  localparam int MAX_READS    = 1280;
+  localparam int MAX_READS    = 6400;
 
   logic [63:0]  request_file  [MAX_REQUESTS];
   logic [511:0] beat_file     [MAX_BEATS];

@@ -15,7 +15,6 @@ module vendace_mrl_tb;
 
   localparam real RING_PERIOD_NS = 4.0;
   localparam int  RESET_CYCLES   = 72;
-  localparam int  SHORTEST_RESET = 64;
 
   real  core_period = 1.111;
   logic core_clk    = 1'b0;
@@ -90,6 +89,7 @@ module vendace_mrl_tb;
   logic [7:0]   ring_out_data;
   logic         ring_out_valid;
   logic [15:0]  scan_out;
+  logic         test_mode = 1'b0;
 
   vendace_mrl dut (
     .rx_clk0          (rx_clk[0]),
@@ -144,7 +144,7 @@ module vendace_mrl_tb;
     .ring_out_data    (ring_out_data),
     .ring_out_valid   (ring_out_valid),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_in          (16'h0),
     .scan_out         (scan_out)
   );
@@ -381,6 +381,8 @@ module vendace_mrl_tb;
     endcase
   endfunction
 
+  longint timing_valid_cycle = 0;
+
   task automatic program_timing(bit non_default);
     dram_timing_t value;
     value = non_default ? timing_set() : TIMING_DEFAULT;
@@ -399,6 +401,7 @@ module vendace_mrl_tb;
     u_dram.set_timing(value);
     u_dram.commands_allowed = 1'b1;
     reg_write(REG_CTRL, 32'h3);
+    timing_valid_cycle = u_dram.cycle;
   endtask
 
   task automatic wait_link(int timeout);
@@ -464,6 +467,9 @@ module vendace_mrl_tb;
   // Lane setup
   // ===========================================================================
 
+  localparam int SKEW_TOLERATED = EB_DEPTH - 4;
+  localparam int SKEW_REFUSED   = EB_DEPTH - 2;
+
   task automatic configure_lanes(real phase0, int skew0, real phase1, int skew1,
                                  real phase2, int skew2, real phase3, int skew3);
     u_lane0.configure(phase0, skew0, 0.06, 1'b1);
@@ -471,6 +477,31 @@ module vendace_mrl_tb;
     u_lane2.configure(phase2, skew2, 0.25, 1'b1);
     u_lane3.configure(phase3, skew3, 0.33, 1'b0);
   endtask
+
+  // Spread of the lanes' capture edges for one word, in lane cycles
+  function automatic real lane_spread();
+    real offset [4];
+    real earliest;
+    real latest;
+    offset[0] = u_lane0.skew * LANE_PERIOD_NS + u_lane0.phase_ns;
+    offset[1] = u_lane1.skew * LANE_PERIOD_NS + u_lane1.phase_ns;
+    offset[2] = u_lane2.skew * LANE_PERIOD_NS + u_lane2.phase_ns;
+    offset[3] = u_lane3.skew * LANE_PERIOD_NS + u_lane3.phase_ns;
+    earliest = offset[0];
+    latest   = offset[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (offset[lane] < earliest)
+        earliest = offset[lane];
+      if (offset[lane] > latest)
+        latest = offset[lane];
+    end
+    return (latest - earliest) / LANE_PERIOD_NS;
+  endfunction
+
+  function automatic void check_tolerated_spread(string where);
+    check(lane_spread() <= SKEW_TOLERATED + 1.0e-6,
+          $sformatf("lane spread %0.2f lane cycles %s, tolerated %0d", lane_spread(), where, SKEW_TOLERATED));
+  endfunction
 
   function automatic real lane_time(int lane, longint word);
     case (lane)
@@ -569,7 +600,7 @@ module vendace_mrl_tb;
     u_far.load("workload");
     bring_up(1'b0);
     u_far.enqueue(0, u_far.request_total);
-    drain(10000);
+    drain(40000);
     total = u_checker.completions;
     check(total == u_far.request_total, $sformatf("%0d of %0d reads completed", total, u_far.request_total));
 
@@ -727,6 +758,66 @@ module vendace_mrl_tb;
     check(value == 0, $sformatf("CRC_ERRORS %0d at the tolerated skew", value));
   endtask
 
+  // A lane falls one word behind while locked. Deskew must ignore its first
+  // marker at the new offset and re-align on the second, and replays recover
+  // the frames caught by it. A marker lasts one lane cycle, longer than a core
+  // cycle, so sampling at the core clock sees each one.
+  task automatic lane_slip(int lane, int first, int count);
+    logic [31:0] losses;
+    logic [31:0] value;
+    int          naks;
+    int          markers;
+    bit          previous;
+    longint      second_marker;
+    longint      fell;
+    check(lnk_ready, $sformatf("lnk_ready low before lane %0d slips", lane));
+    reg_read(REG_LOCK_LOSSES, losses);
+    naks = u_far.nak_cycles.size();
+
+    // The slip repeats the word on the pins, which must not be a marker.
+    previous = 1'b1;
+    while (!(rx_marker[lane] && !previous)) begin
+      previous = rx_marker[lane];
+      @(posedge core_clk);
+    end
+    repeat (3) @(posedge core_clk);
+    case (lane)
+      0: u_lane0.skew++;
+      1: u_lane1.skew++;
+      2: u_lane2.skew++;
+      default: u_lane3.skew++;
+    endcase
+    check_tolerated_spread($sformatf("after lane %0d slipped", lane));
+    u_far.enqueue(first, count);
+
+    markers       = 0;
+    second_marker = -1;
+    fell          = -1;
+    previous      = 1'b0;
+    for (int waited = 0; waited < 400 && fell < 0; waited++) begin
+      @(posedge core_clk);
+      if (rx_marker[lane] && !previous) begin
+        markers++;
+        if (markers == 2)
+          second_marker = core_cycle;
+      end
+      previous = rx_marker[lane];
+      if (!lnk_ready)
+        fell = core_cycle;
+    end
+    $display("lane %0d slipped: lnk_ready fell %0d cycles after the second marker at the new offset", lane,
+             fell - second_marker);
+    check(second_marker > 0 && fell > second_marker && fell - second_marker <= 24,
+          $sformatf("lnk_ready fell %0d cycles after the second marker of lane %0d at its new offset, expected 1 to 24",
+                    fell - second_marker, lane));
+
+    drain(6000);
+    reg_read(REG_LOCK_LOSSES, value);
+    check(value == losses + 1, $sformatf("LOCK_LOSSES rose by %0d when lane %0d slipped, expected 1", value - losses,
+                                         lane));
+    check(u_far.nak_cycles.size() > naks, $sformatf("no nak after lane %0d slipped", lane));
+  endtask
+
   task automatic all_lanes_reset();
     rx_rst_n = 4'b0000;
     #(RESET_CYCLES * LANE_PERIOD_NS);
@@ -735,35 +826,38 @@ module vendace_mrl_tb;
   task automatic run_skew();
     logic [31:0] value;
     int ready_cycles;
+    int slip_order [4] = '{2, 0, 3, 1};
     u_far.load("skew");
     bring_up(1'b0);
     skew_phase(0, 60);
 
-    // skew of 4 words with the lagging lane up to 0.5 ns early
+    // skew of SKEW_TOLERATED words with the lagging lane up to 0.5 ns early
     all_lanes_reset();
-    configure_lanes(0.20, 4, 0.70, 0, 0.45, 1, 1.10, 3);
+    configure_lanes(0.20, SKEW_TOLERATED, 0.70, 0, 0.45, SKEW_TOLERATED / 4, 1.10, SKEW_TOLERATED - 1);
+    check_tolerated_spread("in set B");
     rx_rst_n = 4'b1111;
     wait_link(3000);
     $display("locked at skew set B, cycle %0d", core_cycle);
     skew_phase(60, 60);
 
     all_lanes_reset();
-    configure_lanes(1.05, 3, 0.95, 4, 1.15, 0, 0.10, 2);
+    configure_lanes(1.05, SKEW_TOLERATED - 1, 0.95, SKEW_TOLERATED, 1.15, 0, 0.10, SKEW_TOLERATED / 2);
+    check_tolerated_spread("in set C");
     rx_rst_n = 4'b1111;
     wait_link(3000);
     skew_phase(120, 60);
 
-    // A one-word slip on lane 2 while locked. Deskew must re-align on two
-    // agreeing markers, and replays recover the frames caught by it.
-    u_lane2.skew = 1;
-    u_far.enqueue(180, 20);
-    drain(6000);
+    // Each lane in turn falls one word behind, keeping the skew tolerated.
+    foreach (slip_order[i])
+      lane_slip(slip_order[i], 180 + 5 * i, 5);
 
-    // one lane cycle more
+    // Two lane cycles more are always refused. One more may lock or not.
     reg_read(REG_LOCK_REFUSED, value);
     check(value == 0, $sformatf("LOCK_REFUSED %0d at the tolerated skew", value));
     all_lanes_reset();
-    configure_lanes(0.40, 0, 0.40, 5, 0.80, 2, 0.20, 3);
+    configure_lanes(0.40, 0, 0.40, SKEW_REFUSED, 0.80, SKEW_REFUSED / 2, 0.20, SKEW_REFUSED - 2);
+    check(lane_spread() >= SKEW_REFUSED - 1.0e-6,
+          $sformatf("lane spread %0.2f lane cycles in the refused set", lane_spread()));
     rx_rst_n = 4'b1111;
     ready_cycles = 0;
     repeat (1500) begin
@@ -771,12 +865,13 @@ module vendace_mrl_tb;
       if (lnk_ready)
         ready_cycles++;
     end
-    check(ready_cycles == 0, $sformatf("lnk_ready high for %0d cycles at a skew of 5 lane cycles", ready_cycles));
+    check(ready_cycles == 0, $sformatf("lnk_ready high for %0d cycles at a skew of %0d lane cycles", ready_cycles,
+                                       SKEW_REFUSED));
     report_counters();
     reg_read(REG_STATUS, value);
     $display("STATUS %03h", value);
     reg_read(REG_LOCK_REFUSED, value);
-    check(value > 0, "LOCK_REFUSED not counted at a skew of 5 lane cycles");
+    check(value > 0, $sformatf("LOCK_REFUSED not counted at a skew of %0d lane cycles", SKEW_REFUSED));
     report_latency(1'b0);
   endtask
 
@@ -949,7 +1044,11 @@ module vendace_mrl_tb;
         @(posedge core_clk);
       word = u_far.last_command_word;
       seq  = u_far.last_command_seq;
-      while (lane_presented(3) < word)
+
+      // Asserted on the word before the read frame, as above. One word later
+      // both words of the read frame can still be written before the reset
+      // reaches the slice, and the frame may be accepted.
+      while (lane_presented(3) < word - 1)
         #0.05;
       naks = u_far.nak_cycles.size();
       rx_rst_n[3] = 1'b0;
@@ -1284,6 +1383,7 @@ module vendace_mrl_tb;
     check(u_far.restarts == restarts + 1, "lnk_restart did not rise during the core reset");
     check(u_far.command_credits == CMD_CREDITS, "far side did not take full credits");
     program_timing(1'b0);
+    check_timing_valid_early();
     wait_link(4000);
     check(lnk_ack_seq == 12'hFFF, $sformatf("lnk_ack_seq %03h after the restart", lnk_ack_seq));
     u_far.enqueue(96, 20);
@@ -1293,6 +1393,22 @@ module vendace_mrl_tb;
     reg_read(REG_FRAMES_ACCEPTED, value);
     check(value == u_far.next_seq, $sformatf("FRAMES_ACCEPTED %0d after the restart, %0d frames sent", value,
                                              u_far.next_seq));
+  endtask
+
+  // Without the synchronizer flops the release reaches the logic two edges
+  // sooner, so the start-up PREA comes two cycles earlier.
+  task automatic pulse_core_reset_test_mode(int cycles);
+    test_mode = 1'b1;
+    pulse_core_reset(cycles);
+    repeat (16) @(posedge core_clk);
+    test_mode = 1'b0;
+  endtask
+
+  // The start-up wait is timed only when TIMING_VALID is set well inside it.
+  task automatic check_timing_valid_early();
+    check(timing_valid_cycle - u_dram.reset_release < STARTUP_CYCLES - 100,
+          $sformatf("TIMING_VALID set %0d cycles after the core reset, too late to time the start-up",
+                    timing_valid_cycle - u_dram.reset_release));
   endtask
 
   // Frames acknowledged before a core reset are sent again while lnk_restart
@@ -1307,8 +1423,9 @@ module vendace_mrl_tb;
     check(stale.size() > 1 && stale[0].seq == 12'd0, "no acknowledged frames from 0 on to send stale");
     naks = u_far.nak_cycles.size();
     u_far.restart_held = 1'b1;
-    pulse_core_reset(RESET_CYCLES);
+    pulse_core_reset_test_mode(RESET_CYCLES);
     program_timing(1'b0);
+    check_timing_valid_early();
     waited = 0;
     while (!lnk_ready && waited < 4000) begin
       @(posedge core_clk);
@@ -1411,11 +1528,31 @@ module vendace_mrl_tb;
     u_far.link_delay = 0;
   endtask
 
+  // The core reset of restart_queued_commands is in func mode, the next in test mode.
+  task automatic check_startup_delays(int functional_count);
+    longint functional;
+    longint test;
+    check(functional_count > 0, "no start-up PREA after the func-mode core reset");
+    check(u_dram.startup_delays.size() == functional_count + 1,
+          $sformatf("start-up PREAs %p cycles after the releases, expected one after the test-mode reset",
+                    u_dram.startup_delays));
+    if (functional_count > 0 && u_dram.startup_delays.size() == functional_count + 1) begin
+      functional = u_dram.startup_delays[functional_count - 1];
+      test       = u_dram.startup_delays[functional_count];
+      $display("start-up PREA %0d cycles after the release in func mode, %0d in test mode", functional, test);
+      check(test == functional - 2,
+            $sformatf("start-up PREA %0d cycles after a test-mode reset, expected %0d", test, functional - 2));
+    end
+  endtask
+
   task automatic run_restart();
+    int functional_count;
     u_far.load("restart");
     bring_up(1'b0);
     restart_queued_commands();
+    functional_count = u_dram.startup_delays.size();
     restart_stale_replay();
+    check_startup_delays(functional_count);
     double_core_reset();
     check_link_counters();
     check_writes_done();
@@ -1478,11 +1615,56 @@ module vendace_mrl_tb;
           $sformatf("closest RDA to WRA %0d cycles, expected tRTW %0d", u_dram.min_read_to_write, value.trtw));
 
     u_far.max_slots = 7;
-    u_far.enqueue(13, u_far.request_total - 13);
+    u_far.enqueue(13, u_far.request_total - 13 - 8);
     drain(4000);
+    exact_spacings(value, u_far.request_total - 8);
     check_writes_done();
     check_quiet_counters();
     report_latency(1'b1);
+  endtask
+
+  // Two timing sets at write latency 11. In the first, write recovery sets
+  // the precharge and WL + 2 + tWTR_L is 20. In the second, tRAS sets it and
+  // the sum is 22. Refresh is off so that nothing else can delay a command.
+  task automatic exact_spacings(dram_timing_t value, int first);
+    for (int set = 0; set < 2; set++) begin
+      longint spacing;
+      u_dram.refresh_enable = 1'b0;
+      reg_write(REG_CTRL, 32'h0);
+      value.write_latency = 11;
+      value.twr           = set == 0 ? 20 : 14;
+      value.tras          = set == 0 ? 29 : 63;
+      value.twtr_l        = set == 0 ? 7 : 9;
+      reg_write(REG_WRITE_LATENCY, value.write_latency);
+      reg_write(REG_TWR, value.twr);
+      reg_write(REG_TRAS, value.tras);
+      reg_write(REG_TWTR_L, value.twtr_l);
+      u_dram.set_timing(value);
+      reg_write(REG_CTRL, 32'h1);
+      wait_link(4000);
+      repeat (400) @(posedge core_clk);
+
+      // WRA to RDA in one bank group
+      u_far.enqueue(first + 4 * set, 2);
+      drain(4000);
+      spacing = value.write_latency + 2 + value.twtr_l;
+      $display("WRA to RDA in one group: %0d cycles, WL + 2 + tWTR_L %0d", u_dram.last_write_to_read, spacing);
+      check(u_dram.last_write_to_read == spacing,
+            $sformatf("RDA %0d cycles after the WRA in its group, expected WL + 2 + tWTR_L %0d",
+                      u_dram.last_write_to_read, spacing));
+
+      // WRA, then the next ACT to its bank
+      u_far.enqueue(first + 4 * set + 2, 2);
+      drain(4000);
+      $display("bank 6 precharge to ACT after a WRA: %0d cycles, tRP %0d", u_dram.act_wait[6], value.trp);
+      check(u_dram.act_wait[6] == value.trp,
+            $sformatf("ACT %0d cycles after the precharge that follows a WRA, expected tRP %0d", u_dram.act_wait[6],
+                      value.trp));
+    end
+
+    reg_write(REG_CTRL, 32'h3);
+    u_dram.refresh_mark   = u_dram.cycle;
+    u_dram.refresh_enable = 1'b1;
   endtask
 
   // ===========================================================================
@@ -1508,14 +1690,21 @@ module vendace_mrl_tb;
   // Sequence
   // ===========================================================================
 
-  real watchdog_ns;
+  typedef enum int {
+    RUN_NONE, RUN_WORKLOAD, RUN_MIXED, RUN_CRC_REPLAY, RUN_SKEW, RUN_CORE_RESET, RUN_RX_RESET, RUN_RING,
+    RUN_WRITE_COLLIDE, RUN_INGRESS_LATENCY, RUN_MALFORMED, RUN_RESTART, RUN_TURNAROUND
+  } run_t;
+
+  real  watchdog_ns;
+  run_t selected = RUN_NONE;
 
   initial begin
     void'($value$plusargs("test=%s", test));
     if (test == "skew")
-      configure_lanes(0.60, 0, 0.30, 2, 0.60, 4, 1.00, 1);
+      configure_lanes(0.60, 0, 0.30, SKEW_TOLERATED / 2, 0.60, SKEW_TOLERATED, 1.00, SKEW_TOLERATED / 4);
     else
       configure_lanes(0.35, 0, 0.90, 1, 0.10, 1, 0.62, 0);
+    check_tolerated_spread("at power-on");
 
     // power-on resets, each longer than 64 cycles of its clock
     fork
@@ -1538,21 +1727,123 @@ module vendace_mrl_tb;
     $display("test %s, core period %0.3f ns", test, core_period);
     check_crc_vectors();
     case (test)
-      "workload":        run_workload();
-      "mixed":           run_mixed();
-      "crc_replay":      run_crc_replay();
-      "skew":            run_skew();
-      "core_reset":      run_core_reset();
-      "rx_reset":        run_rx_reset();
-      "ring":            run_ring();
-      "write_collide":   run_write_collide();
-      "ingress_latency": run_ingress_latency();
-      "malformed":       run_malformed();
-      "restart":         run_restart();
-      "turnaround":      run_turnaround();
-      default:           report_error($sformatf("unknown test %s", test));
+      "workload":        selected = RUN_WORKLOAD;
+      "mixed":           selected = RUN_MIXED;
+      "crc_replay":      selected = RUN_CRC_REPLAY;
+      "skew":            selected = RUN_SKEW;
+      "core_reset":      selected = RUN_CORE_RESET;
+      "rx_reset":        selected = RUN_RX_RESET;
+      "ring":            selected = RUN_RING;
+      "write_collide":   selected = RUN_WRITE_COLLIDE;
+      "ingress_latency": selected = RUN_INGRESS_LATENCY;
+      "malformed":       selected = RUN_MALFORMED;
+      "restart":         selected = RUN_RESTART;
+      "turnaround":      selected = RUN_TURNAROUND;
+      default: begin
+        report_error($sformatf("unknown test %s", test));
+        finish();
+      end
     endcase
-    finish();
+  end
+
+  // Each run is a process of its own, because Verilator inlines every task
+  // and one process holding all twelve runs takes tens of minutes to compile.
+  // The run stays inside an if, since splitting a process into C++ functions
+  // at its top-level statements can part a fork from its join.
+  initial begin
+    wait (selected != RUN_NONE);
+    if (selected == RUN_WORKLOAD) begin
+      run_workload();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected != RUN_NONE);
+    if (selected == RUN_MIXED) begin
+      run_mixed();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected != RUN_NONE);
+    if (selected == RUN_CRC_REPLAY) begin
+      run_crc_replay();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected != RUN_NONE);
+    if (selected == RUN_SKEW) begin
+      run_skew();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected != RUN_NONE);
+    if (selected == RUN_CORE_RESET) begin
+      run_core_reset();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected != RUN_NONE);
+    if (selected == RUN_RX_RESET) begin
+      run_rx_reset();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected != RUN_NONE);
+    if (selected == RUN_RING) begin
+      run_ring();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected != RUN_NONE);
+    if (selected == RUN_WRITE_COLLIDE) begin
+      run_write_collide();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected != RUN_NONE);
+    if (selected == RUN_INGRESS_LATENCY) begin
+      run_ingress_latency();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected != RUN_NONE);
+    if (selected == RUN_MALFORMED) begin
+      run_malformed();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected != RUN_NONE);
+    if (selected == RUN_RESTART) begin
+      run_restart();
+      finish();
+    end
+  end
+
+  initial begin
+    wait (selected != RUN_NONE);
+    if (selected == RUN_TURNAROUND) begin
+      run_turnaround();
+      finish();
+    end
   end
 
   // About twice the longest run seen on the RTL
@@ -1560,7 +1851,9 @@ module vendace_mrl_tb;
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
-    if (name == "ring" || name == "core_reset")
+    if (name == "workload")
+      watchdog_ns = 40000.0;
+    else if (name == "ring" || name == "core_reset")
       watchdog_ns = 30000.0;
     else
       watchdog_ns = 16000.0;

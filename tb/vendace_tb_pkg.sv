@@ -15,6 +15,7 @@ package vendace_tb_pkg;
   localparam real LANE_PERIOD_NS = 1.25;
   localparam int  STREAM_DEPTH   = 64;
   localparam int  LANE_LEAD      = 2;
+  localparam int  SHORTEST_RESET = 64;
 
   typedef struct packed {
     logic         restart;
