@@ -178,7 +178,7 @@ The neighbours must meet the conditions below.
   arrive at this block's mean core_clk insertion, given with the timing models.
 * The PHY delivers each slice's data 60 to 450 ps after its ``rx_clkK`` at the
   pin, keeps the clock's high time within 45 to 55% of the period, and keeps
-  the four slices within 4 lane cycles of each other at EB_DEPTH 8.
+  the four slices within 2 lane cycles of each other (EB_DEPTH 6).
 * The far side of the link keeps the rules of the Vendace-MRL Interface,
   section 4.2, and the PHY those of section 5.
 * The ring master keeps one packet on the ring at a time and waits for each
@@ -196,6 +196,6 @@ rx_clkK and one on ring_clk. No chain crosses a clock domain. ``scan_in[i]`` and
 1 and all clocks run at 100 MHz. ``test_mode`` makes the reset synchronizers
 pass their ports directly, so the tester controls the resets and must hold them
 inactive while shifting. Clock gates pass the clock while ``scan_en`` is 1. The
-longest chain is a receive chain of about 1,190 flops at EB_DEPTH 8, which sets
-the shift time of a load to about 12 us. The two asynchronous flops of each
+longest chain is a receive chain of about 920 flops, which sets the shift time
+of a load to about 9.2 us. The two asynchronous flops of each
 reset synchronizer are the only flops outside the chains.

@@ -304,7 +304,7 @@ elastic buffer in a lane cycle in which ``rx_validK`` is 1. Data, valid and
 marker must be stable from 450 ps after a rising edge of ``rx_clkK`` at the pin
 to 60 ps after the next one. The high time of ``rx_clkK`` must lie between 45%
 and 55% of its period. The four slices must carry the words of a frame within
-4 lane cycles of each other at EB_DEPTH 8 (2 at EB_DEPTH 6).
+2 lane cycles of each other (EB_DEPTH 6).
 
 3 Response port
 ===============

@@ -306,9 +306,11 @@ from then on pops all four slices together, starting with the marker words as
 word 0. Otherwise it counts ``LOCK_REFUSED``, discards the four marker words and
 searches again.
 
-EB_DEPTH is 8 in this design, and 6 to 8 are accepted after trial synthesis.
-With EB_DEPTH of 8 the block therefore tolerates 4 lane cycles of
-slice-to-slice skew, and with a depth of 6 it tolerates 2. Each slice's
+EB_DEPTH is 6 in this design. Depths of 6 to 8 were accepted, and the trial
+synthesis at 8 came to 64,198 cells against a planned 50,000 with tree and
+repair, so the smallest depth was taken (section 11.1). With EB_DEPTH of 6 the
+block tolerates 2 lane cycles of slice-to-slice skew, and a depth of 8 would
+tolerate 4. Each slice's
 occupancy is seen through a separate pointer synchronizer, so the measured spread
 can differ from the true skew by one lane cycle. A skew of EB_DEPTH minus 4 lane
 cycles always locks, a skew of EB_DEPTH minus 3 may lock or be refused, and a
@@ -899,9 +901,32 @@ gates, synchronizers, resets                  1,500
 Total before tree and repair          13,800  43,800
 ====================================  ======  ======
 
-With the clock tree, hold and repair buffers the block comes to about 50,000
-cells. The locked cell count is a ceiling of 100,000 against a runaway netlist,
-and the planned size is held by the project's own count at first synthesis.
+With the clock tree, hold and repair buffers the block was planned at about
+50,000 cells. The locked cell count is a ceiling of 100,000 against a runaway
+netlist, and the planned size is held by the project's own count at first
+synthesis.
+
+The first syntheses of the full RTL are compared with the plan below. Every
+unit is at its full size. The excess is in frame check (the 512-bit staging and
+beat registers and the CRC step), the ingress queue (seven write ports into 32
+entries), the scheduler and the DFI interface (four 256-bit data stages), and
+comes largely from the hold multiplexers of enabled registers, since no ASAP7
+flip-flop has an enable. EB_DEPTH was then set to 6, the depth nearest the
+planned count.
+
+=========================  =========  ========  ==============================
+Synthesis                  EB_DEPTH   Cells     Area, macros included (um2)
+=========================  =========  ========  ==============================
+First full RTL             8          69,281    15,594
+RTL before the depth was   8          64,198    14,969
+set
+Chosen depth               6          61,809    14,500
+=========================  =========  ========  ==============================
+
+Flops per unit at depth 8, from the flat netlist: scheduler 2,442, frame check
+1,718, DFI interface 1,557, ingress queue 1,457, each rx slice 1,202, reorder
+buffer 583, registers 583, deskew 549, ring node 67, write buffer 64,
+admission 46.
 
 11.2 Core area and outline
 --------------------------
@@ -1077,8 +1102,7 @@ east side of its slice, next to the synchronizer.
 All flops but the two asynchronous flops of each reset synchronizer are scan
 flops, in 16 chains: 11 on core_clk, one on each rx_clkK with the falling-edge
 flops first, and one on ring_clk. The 11 core chains hold about 820 flops each.
-A receive chain holds all rx flops of its slice, about 1,190 at EB_DEPTH 8 and
-about 930 at EB_DEPTH 6. No chain ends on a synchronizer's first stage.
+A receive chain holds all rx flops of its slice, about 920 at EB_DEPTH 6. No chain ends on a synchronizer's first stage.
 
 Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with their test
 enable on ``scan_en``. Each elastic-buffer entry has one. In test_mode the
