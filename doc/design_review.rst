@@ -39,7 +39,8 @@ each. Results are filled in as the runs are made.
      - Bench run with the slices skewed by EB_DEPTH minus 4 lane cycles over
        many clock phases, no overflow and no lost frame. Run at EB_DEPTH
        minus 2, lock refused and counted.
-     - to be run
+     - Pass. skew run: locked at 2 lane cycles over several phase sets and
+       slips, no overflow or lost frame; refused and counted at 4.
    * - R2
      - At depth 6 a reflected Gray count modulo 12 wraps from 1110 to 0000,
        three bits at once, and a core edge inside the spread can capture 0110
@@ -49,7 +50,8 @@ each. Results are filled in as the runs are made.
        reflected code, so every step changes one bit.
      - Test stepping the pointer through all states at depths 6, 7 and 8,
        failing on any step of more than one bit. Bench at the chosen depth.
-     - to be run
+     - Pass. Gray pointer test at depths 6, 7 and 8; it fails on the plain
+       reflected code.
    * - R3
      - Ready bits registered one cycle ahead still show A and C ready in the
        cycle after A's ACT. A second ACT to A's bank, C's ACT one cycle later
@@ -59,14 +61,16 @@ each. Results are filled in as the runs are made.
        group and class. No programmable spacing is below 2 cycles.
      - Murphi pipeline model with the mask. DRAM model that fails on any timing
        rule. Back-to-back pick run.
-     - to be run
+     - Pass. Pipeline model and its broken variant without the mask; DRAM model
+       in all twelve runs; RDA exactly tRCD after its ACT in the turnaround run.
    * - R4
      - RDA at t and WRA at t + 2 meet tCCD, yet both bursts use the data bus at
        t + 12 and t + 13 (RL 12, WL 10).
      - serious
      - tRTW added, 5 cycles by default.
      - DRAM model checks tRTW. Mixed read and write run.
-     - to be run
+     - Pass. DRAM model checks tRTW and bus collisions in every run; mixed and
+       turnaround runs.
    * - R5
      - A DDR4-style port with 16 banks has 4 bank groups. RDA to group 0 bank 1
        at t and to group 0 bank 2 at t + 2 breaks tCCD_L, and about one random
@@ -75,7 +79,8 @@ each. Results are filled in as the runs are made.
      - tCCD_L, tRRD_L and tWTR_L with four group timers.
      - DRAM model checks the group rules. Workload still at most 4.0 cycles a
        completion.
-     - to be run
+     - Pass. Group rules checked in every run; workload 3.59 cycles per
+       completion.
    * - R6
      - A WRA at T needs its beat read at T + 9 from a single-port macro, while a
        frame leaving the buffers at T + 7 writes its beat at T + 9. One of the
@@ -85,7 +90,7 @@ each. Results are filled in as the runs are made.
        check stages the beat and writes it in the first free cycle.
      - Run with writes at the highest rate colliding with incoming beats, every
        written line read back.
-     - to be run
+     - Pass. write_collide run, every written line read back.
    * - R7
      - With one admission a cycle, a frame following a 7-command frame has its
        first command eligible at about cycle 11, against a limit of 8. No
@@ -96,7 +101,8 @@ each. Results are filled in as the runs are made.
        scheduler entry, like the read limit's "when it is oldest".
      - RTL assertion of the 8-cycle bound under that condition. Bench figure of
        the port-to-port ingress latency.
-     - to be run
+     - Pass. The RTL assertion never fired in the twelve runs; port-to-port
+       figure 12 cycles (ingress_latency run).
    * - R8
      - ACT to bank 5 at cycle 100 and core reset at 101 leave bank 5 open, and
        the next ACT to it breaks the protocol. A WRA at 95 loses its data at
@@ -108,7 +114,7 @@ each. Results are filled in as the runs are made.
      - Bench runs with a core reset after an ACT, after a WRA and after a REF.
        No DRAM rule broken, every WRA gets its data, and an access in the first
        cycle after the reset completes.
-     - to be run
+     - Pass. core_reset run, resets after an ACT, a WRA and a REF.
    * - R9
      - With toggle handshakes both toggles rest at 1 after a write. A ring reset
        alone clears the ring toggle and the core takes it as a new request to
@@ -119,7 +125,7 @@ each. Results are filled in as the runs are made.
      - Bench runs with a ring reset and with a core reset in the middle of
        register accesses. No register changes except those requested, and an
        access in the first ring cycle after the reset completes.
-     - to be run
+     - Pass. ring run with ring and core resets in mid-access.
    * - R10
      - A read in frame N is lost during a slice reset. Only idle frames follow,
        which carry no sequence number, so no gap is seen and the host waits for
@@ -129,7 +135,7 @@ each. Results are filled in as the runs are made.
        lock.
      - Bench run with a slice reset during a frame followed by idle frames. The
        far-side model replays and the read completes.
-     - to be run
+     - Pass. rx_reset run; link model variant without the relock nak is caught.
    * - R11
      - In shift, test_mode bypasses all reset synchronizers, and the crossing
        check's reset scheme fails a raw reset that reaches more than a
@@ -167,7 +173,8 @@ each. Results are filled in as the runs are made.
        planned size of about 50,000 is held by the project's own count at
        first synthesis.
      - Cell count at first synthesis, in the run record and README.
-     - to be run
+     - First synthesis 69,281 cells at depth 8; EB_DEPTH set to 6, 61,809 cells
+       (specification, section 11.1).
    * - R15
      - The 8-cycle ingress limit is measured nowhere, and the limits bound
        neither utilization nor insertion nor skew.
@@ -192,7 +199,7 @@ each. Results are filled in as the runs are made.
      - Bench run with a core reset in mid-traffic. The far-side model restarts,
        no response appears for a read from before the reset, credits match and
        new traffic completes.
-     - to be run
+     - Pass. core_reset and restart runs.
    * - S2
      - An asynchronous reset assertion reaching synchronous-reset flops at an
        arbitrary time can reset part of the DFI command register, so a
@@ -212,7 +219,8 @@ each. Results are filled in as the runs are made.
        stays open. Duplicates are dropped without a nak.
      - Bench run corrupting a frame and its replay. The nak repeats after 1,024
        cycles and the read completes. Duplicates counted without a nak.
-     - to be run
+     - Pass. crc_replay run, nak repeated exactly 1,024 cycles later; link model
+       variant without the repeat is caught.
    * - S4
      - Writes and beats are not paired. A frame with two write slots, or a
        write slot without a beat, leaves a write without data.
@@ -221,7 +229,7 @@ each. Results are filled in as the runs are made.
        frames are dropped, counted and nak'd.
      - Bench run sending each kind of malformed frame. Each is counted, nak'd
        and replayed well formed, and every line reads back.
-     - to be run
+     - Pass. malformed run.
    * - S5
      - After a core reset the registers return to the default timing and
        traffic resumes with it, which breaks a DRAM that needs slower values.
@@ -230,7 +238,7 @@ each. Results are filled in as the runs are made.
        ``CTRL.TIMING_VALID`` is written to 1.
      - Bench run with a core reset and non-default timing. No DFI command
        before ``TIMING_VALID`` is set, and the DRAM model checks the new set.
-     - to be run
+     - Pass. core_reset run with a non-default timing set.
    * - S6
      - A core reset during a register access lets the core see the ring's
        request again after its reset and repeat or half-complete the access.
@@ -240,7 +248,7 @@ each. Results are filled in as the runs are made.
      - Bench run with a core reset during a ring read and a ring write. Status
        ABORTED, no register changes except those requested, and the next access
        completes.
-     - to be run
+     - Pass. ring run, status ABORTED and the next access completes.
 
 3 Found sound
 =============
