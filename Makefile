@@ -9,7 +9,7 @@ SIGNOFF    := signoff/$(DESIGN).toml
 NUM_CORES  ?= 4
 export TMPDIR ?= /tmp
 
-.PHONY: all ci check-lock gray bench model synth place route final views signoff signoff-early own-checks clean
+.PHONY: all ci ci-function ci-flow check-lock gray bench model synth place route final views signoff signoff-early own-checks clean
 
 all: final
 
@@ -22,10 +22,15 @@ include mk/checks.mk
 # Continuous integration
 # -----------------------------------------------------------------------------
 
+# The function checks and the flow run side by side.
 ci: gray
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
-	$(MAKE) ci-place
-	signoff run $(SIGNOFF) --early $(PLACED_ODB) --out $(BUILD)/signoff/early
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/function
+
+ci-flow: ci-place
+	signoff run $(SIGNOFF) --early $(PLACED_ODB) -j 4 --out $(BUILD)/signoff/early
 	$(MAKE) check-floorplan
 
 gray:
