@@ -953,6 +953,26 @@ An outline twice as tall as wide then measures about 121 by 243 um
 (29,400 um2), which gives 51.5% at this estimate. The outline is fixed at RTL
 freeze from the synthesized area.
 
+The full-size netlist came out larger than the estimate, so the first full pass
+(run 03) used a core of 129.6 by 259.2 um, sized from the first placement with
+15% added for the tree and repair. The tree and repair added less than that.
+At global route the block holds the areas below.
+
+==========================================  ==========
+Item, run 03 at global route                Area (um2)
+==========================================  ==========
+66,907 standard cells                       10,151
+5,417 tap and end cells                     158
+11 macros                                   6,062
+total                                       16,371
+==========================================  ==========
+
+That is 48.7% of the run 03 core. The outline proposed at RTL freeze for 52%
+is therefore a core of 16,371 / 0.52 = 31,482 um2 with the height twice the
+width, rounded to whole sites (0.054 um) and rows (0.27 um): 125.55 by 251.1 um
+(2,325 sites by 930 rows, 31,526 um2, 51.9%), in a 2.7 um margin, so a die of
+130.95 by 256.5 um.
+
 11.3 Placement
 --------------
 

@@ -13,7 +13,7 @@ RTL_DIR      ?= $(PROJECT_ROOT)/rtl
 export DESIGN_NAME     = vendace_mrl
 export DESIGN_NICKNAME = vendace_mrl
 export PLATFORM        = asap7
-override export NUM_CORES = 4
+override export NUM_CORES = 8
 
 # The package is read first. The behavioural clock gate is replaced by its
 # ICGx1 view, and the SRAM models under rtl/macros are left to their Liberty.
@@ -68,9 +68,11 @@ export ABC_CLOCK_PERIOD_IN_PS = $(shell sed -n 's/^create_clock -name core_clk -
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core of 121.5 by 243 um (2,250 sites by 900 rows) in a 2.7 um margin.
-export DIE_AREA  = 0 0 126.9 248.4
-export CORE_AREA = 2.7 2.7 124.2 245.7
+# Core of 129.6 by 259.2 um (2,400 sites by 960 rows) in a 2.7 um margin. The
+# placed area of the first full-size run plus the tree and repair growth comes
+# to about 52% of it.
+export DIE_AREA  = 0 0 135.0 264.6
+export CORE_AREA = 2.7 2.7 132.3 261.9
 
 export FOOTPRINT_TCL      = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
@@ -99,17 +101,23 @@ export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(PROJECT_ROOT)/flow/global_connect.tcl
 
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 15
 export TNS_END_PERCENT    = 100
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
+# Scan links between flops of one clock leaf keep 10 to 20 ps of hold slack
+# at the fast corner. A hold margin of 10 ps on top of the 10 ps uncertainty
+# leaves them alone and still covers the change from estimated to extracted
+# wires.
+export HOLD_SLACK_MARGIN = 10
+
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 40
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS          = 1
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 

@@ -1,5 +1,5 @@
 # ==============================================================================
-# post_cts.tcl : SRAM clock drivers, port budgets on the tree, repair
+# post_cts.tcl : SRAM clock drivers, scan order, port budgets, repair
 # ==============================================================================
 
 set block [ord::get_db_block]
@@ -15,23 +15,36 @@ estimate_parasitics -placement
 # SRAM clock drivers
 # ------------------------------------------------------------------------------
 
-# Each SRAM clock pin gets a BUFx4 fed from the tree buffer whose output
-# arrives nearest 30 ps before the registers' mean at the slow corner, with
-# 1 ps counted for every micron of distance. The buffer's own delay then
-# brings the pin close to the mean, slightly early.
-set target [expr {[mean_clock_arrival core_clk slow] - 30.0}]
-
-set taps {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        set pin    [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        set path   [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
-        if {$path eq "NULL" || $path eq ""} continue
-        lassign [$iterm getAvgXY] found x y
-        lappend taps [list [$iterm getNet] [sta::time_sta_ui [$path arrival]] $x $y]
+# Each SRAM clock pin gets a BUFx4 beside it, fed from the net one level above
+# the nearest leaf buffer of the core tree. The BUFx4 takes the place of the
+# leaf buffer and is slower with the 25 fF pin, which brings the SRAM clocks
+# to the registers' mean arrival within about 15 ps. Only buffers reached
+# from the core_clk port count, because the lane trees run close by.
+set leaves   {}
+set upstream {}
+set frontier [list [[$block findBTerm core_clk] getNet]]
+while {[llength $frontier]} {
+    set later {}
+    foreach net $frontier {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} continue
+            lappend later $output
+            dict set upstream $output $net
+            foreach load [$output getITerms] {
+                if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+                    lassign [[$inst findITerm A] getAvgXY] found x y
+                    set tap [expr {[dict exists $upstream $net] ? [dict get $upstream $net] : $net}]
+                    lappend leaves [list $tap $x $y]
+                    break
+                }
+            }
+        }
     }
+    set frontier $later
 }
 
 set count 0
@@ -41,13 +54,14 @@ foreach entry $::sram_clock_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
 
     set best ""
-    foreach tap $taps {
-        lassign $tap net arrival x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set cost [expr {abs($arrival - $target) + $distance}]
-        if {$best eq "" || $cost < $best_cost} { set best $net; set best_cost $cost }
+    foreach leaf $leaves {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
     }
-    if {$best eq ""} { set best [$block findNet $net_name] }
+    if {$best eq ""} {
+        utl::error FLW 942 "No leaf buffer of the core tree found for [$inst getName]/$pin_name."
+    }
 
     set name   "sram_clock_driver_$count"
     set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
@@ -56,14 +70,43 @@ foreach entry $::sram_clock_pins {
     [$driver findITerm A] connect $best
     [$driver findITerm Y] connect $output
     $iterm connect $output
-    $driver setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
+    set side   [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+    $driver setLocation [expr {$pin_x + $side * 2 * $dbu}] $pin_y
     $driver setPlacementStatus PLACED
     incr count
 }
-utl::info FLW 941 "$count SRAM clock pins driven from the tree, target arrival [format %.0f $target] ps."
+utl::info FLW 941 "$count SRAM clock pins driven from the nearest of [llength $leaves] leaf buffers."
 
+# ------------------------------------------------------------------------------
+# Scan chains along the tree
+# ------------------------------------------------------------------------------
+
+# The chains reached scan_in only after the ports were buffered, so each scan
+# input gets its port buffer here.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+for {set chain 0} {$chain < 16} {incr chain} {
+    set port  [$block findBTerm "scan_in\[$chain\]"]
+    set net   [$port getNet]
+    set loads [$net getITerms]
+    set name  "scan_input_buffer_$chain"
+
+    set buffer [odb::dbInst_create $block $port_buffer $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+
+    lassign [$port getFirstPinLocation] found port_x port_y
+    $buffer setLocation $port_x [expr {$port_y + $dbu}]
+    $buffer setPlacementStatus PLACED
+}
 global_connect
 detailed_placement
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

@@ -26,7 +26,7 @@ SYNTH_INPUTS     = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) \
 FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/, \
                    floorplan.tcl pin_place.tcl scan_swap.tcl macro_place.tcl tapcell.tcl pdn.tcl)
 PLACE_INPUTS     = $(addprefix $(PROJECT_ROOT)/flow/, scan_stitch.tcl global_connect.tcl)
-CTS_INPUTS       = $(addprefix $(PROJECT_ROOT)/flow/, pre_cts.tcl post_cts.tcl)
+CTS_INPUTS       = $(addprefix $(PROJECT_ROOT)/flow/, pre_cts.tcl post_cts.tcl scan_reorder.tcl)
 ROUTE_INPUTS     = $(PROJECT_ROOT)/flow/global_connect.tcl
 FINAL_INPUTS     = $(PROJECT_ROOT)/flow/final_rc.tcl
 
@@ -97,7 +97,33 @@ $(STAMP_DIR)/route.done: $(STAMP_DIR)/route.hash $(STAMP_DIR)/cts.done
 	touch $@
 
 $(STAMP_DIR)/final.done: $(STAMP_DIR)/final.hash $(STAMP_DIR)/route.done
-	$(ORFS) do-final
+	$(ORFS) do-final do-gds
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS_DIR = $(PROJECT_ROOT)/build/views
+VIEW_RUN  = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl VIEWS_DIR=$(VIEWS_DIR)
+
+.PHONY: views
+views: $(VIEWS_DIR)/views.done
+
+# A sign-off run from a clean checkout rebuilds every stage and the views.
+signoff: views
+
+# The timing models need the SPEF, so it is copied first. Each corner is
+# written in an openroad session of its own.
+$(VIEWS_DIR)/views.done: $(STAMP_DIR)/final.done $(PROJECT_ROOT)/flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	cp $(RESULTS)/6_final.gds  $(VIEWS_DIR)/vendace_mrl.gds
+	cp $(RESULTS)/6_final.v    $(VIEWS_DIR)/vendace_mrl.v
+	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/vendace_mrl.spef
+	cp $(PROJECT_ROOT)/constraints/vendace_mrl_func.sdc $(PROJECT_ROOT)/constraints/vendace_mrl_shift.sdc $(VIEWS_DIR)/
+	$(VIEW_RUN) VIEW=abstract RUN_LOG_NAME_STEM=7_views_abstract
+	$(VIEW_RUN) VIEW=slow     RUN_LOG_NAME_STEM=7_views_slow
+	$(VIEW_RUN) VIEW=fast     RUN_LOG_NAME_STEM=7_views_fast
 	touch $@
 
 # ------------------------------------------------------------------------------

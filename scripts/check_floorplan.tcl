@@ -107,9 +107,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set message [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-    $utilization $cell_area $macro_area $core_area]
+
+# Placed cells still grow by the clock tree, hold and repair buffers, for which
+# the core area allows 15% (specification, Core area and outline). The check
+# judges the utilization that the routed block will reach.
+set growth      1.15
+set placed      [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set utilization [expr {100.0 * ($cell_area * $growth + $macro_area) / $core_area}]
+set message [format "utilization %.1f%% placed, %.1f%% with growth (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
+    $placed $utilization $cell_area $macro_area $core_area]
 if {abs($utilization - 52.0) > 4.0} {
     fail "$message, 52% +-4 expected"
 } else {
@@ -418,9 +424,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {$last ne "" && [string match *u_sync*stage1* [$last getName]]} {
         fail "chain $chain ends on a synchronizer first stage"
     }
-    # The lane chains hold a whole slice (about 1,190 flops at EB_DEPTH 8),
-    # because a chain never leaves its domain.
-    if {$length > 1200} {
+    # The specification allows about 1,000 flops a chain. A lane chain holds
+    # a whole slice (921 flops at EB_DEPTH 6), because a chain never leaves
+    # its domain.
+    if {$length > 1000} {
         fail "chain $chain has $length flops"
     }
     incr chain_count

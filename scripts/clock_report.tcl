@@ -55,6 +55,10 @@ if {[info exists ::env(CLOCK_CORNER)]} {
         give_up "constraints did not read: $message"
     }
 
+    # Propagated before the parasitics are estimated, because the estimate
+    # leaves the nets of ideal clocks without wires.
+    set_propagated_clock [all_clocks]
+
     if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
         if {![file exists $::env(CHECK_SPEF)]} { give_up "SPEF $::env(CHECK_SPEF) not found" }
         read_spef $::env(CHECK_SPEF)
@@ -77,7 +81,6 @@ if {[info exists ::env(CLOCK_CORNER)]} {
             give_up "$port drives [llength [[$bterm getNet] getITerms]] pins directly: no clock tree in the database"
         }
     }
-    set_propagated_clock [all_clocks]
 
     proc is_sram {cell} {
         set master [get_lib_cells -quiet -of_objects $cell]

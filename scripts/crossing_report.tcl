@@ -102,6 +102,12 @@ foreach port {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3 ring_clk} {
 if {$tree_built} {
     set_propagated_clock [all_clocks]
     note "clocks propagated through the tree"
+
+    # The estimate leaves the nets of ideal clocks without wires, so it is
+    # made again now that the clocks are propagated.
+    if {![info exists ::env(CHECK_SPEF)] || $::env(CHECK_SPEF) eq ""} {
+        estimate_parasitics -placement
+    }
 } else {
     note "no clock tree in the database, clocks ideal"
 }
