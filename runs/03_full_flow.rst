@@ -145,7 +145,22 @@ figures of record.
 * `make ci-place` was not run as a whole in this session, and the views
   were only tried on the clock tree database.
 
-7. Measurement on the global-route database
+7. Detailed routing stopped
+===========================
+
+The first detailed route ended its first pass and was then killed before the
+second, with the router's last lines::
+
+    Completing 100% with 17547 violations.
+    elapsed time = 00:36:35, memory = 24512.62 (MB).
+    make[2]: *** [/opt/orfs/flow/Makefile:553: do-5_2_route] Killed
+
+It had reached 24.5 GB, with other sessions running beside it on the same
+48 GB machine. No routed database was written. Detailed routing was started
+again from the global-route database (do-5_2_route onwards, 8 threads) with
+nothing else of size running beside it.
+
+8. Measurement on the global-route database
 ===========================================
 
 The project's scripts were run on this run's global-route database with

@@ -15,7 +15,7 @@ OpenROAD-flow-scripts.
 
 The picture shows run 03 at global route (`scripts/layout_picture.py` on its DEF): the four receive slices on the west edge, the write buffer's two macros stacked at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, under the M8 and M9 mesh.
 
-**Status: not signed off.** Run 03 (`runs/03_full_flow.rst`) met setup and hold at global route with no overflow, and its detailed routing was still running when this was written, so no final database, GDS or DRC count exists yet and the whole `signoff run` has not been made. Every check that could not run stands in `signoff/pending` as not run. The testbench, coverage and mutant checks pass, and `signoff run --early` on the run 03 placement passes. The RTL is frozen at this revision: later changes go through an ECO. The measured utilization is below 52%, and the outline that gives 52% is proposed in the specification, section 11.2, for the next pass.
+**Status: not signed off.** Run 03 (`runs/03_full_flow.rst`) met setup and hold at global route with no overflow. Its first detailed route was killed after its first pass (17,547 violations left, 24.5 GB), and the second attempt was still running when this was written, so no final database, GDS or DRC count exists yet and the whole `signoff run` has not been made. Every check that could not run stands in `signoff/pending` as not run. The testbench, coverage and mutant checks pass, and `signoff run --early` on the run 03 placement passes. The RTL is frozen at this revision: later changes go through an ECO. The measured utilization is below 52%, and the outline that gives 52% is proposed in the specification, section 11.2, for the next pass.
 
 ## Targets and results
 
@@ -60,6 +60,10 @@ The mutant check leaves four survivors in its general draw and one in control lo
 | `make synth`, `place`, `cts`, `route`, `final` | Flow stages; each reruns when the content of its inputs changes |
 | `make views` | Hand-off views into `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make signoff` | Rebuilds the level to GDS from a clean checkout, runs `signoff run signoff/vendace_mrl.toml` and the project's own checks (`make own-checks`) |
+
+CI aims at 20 minutes and takes longer: the function checks take about
+10 minutes and the flow through global placement about 30, side by side, on
+8 cores.
 
 The project needs these installed tools: the `signoff` command, which is the
 project's sign-off and the only judge of it (only SIGNOFF PASS is signed off),
