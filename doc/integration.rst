@@ -30,7 +30,8 @@ ring_clk      register ring       250 MHz    south  small
 core_clk is shared with the channel controller and the transmit adapter. Their
 interface flops must be clocked to arrive at this block's mean core_clk arrival
 at its registers, because the core-clock port budgets count from that arrival.
-The measured insertion is given with the timing models and is to be measured.
+The mean insertion measured in run 03 at global route is 305 ps at SS and
+192 ps at FF, and the timing models give the figure of the final layout.
 The rx clocks and ring_clk are asynchronous to the core and to each other. In
 shift all clocks run at 100 MHz.
 

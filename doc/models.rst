@@ -1,5 +1,6 @@
-Protocol models
-===============
+===========================
+Vendace-MRL Protocol Models
+===========================
 
 1 Models
 --------

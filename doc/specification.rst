@@ -1052,8 +1052,10 @@ single-port macro, 41 mW in all. The ROB column draws 32 mW in
 uniform current density J, the worst drop grows with J x p squared. Over the ROB
 column the feed pitch must therefore be about 0.43 times (1 over the square root
 of 5.5) the pitch that meets the limit at the average density, or the ROB pairs
-are split into two groups with logic between them. The pitch is set from the
-first IR run, and the drop per rail and the worst region are to be measured.
+are split into two groups with logic between them. The bump pitch was set at
+21.6 um, the M9 strap pitch with VDD and VSS alternating, from this density
+ratio. The first IR run on a final database has not been made yet, so the drop
+per rail and the worst region are not measured.
 
 12 Clocking
 ===========
@@ -1068,8 +1070,9 @@ first, and then the centre and the west band. The limits are 350 ps insertion an
 About 9,000 core flops at about 20 per leaf need some 450 leaf drivers, which
 is three branching levels above the leaves and five buffer stages from the pin.
 At an estimated 45 ps a stage at SS, plus about 100 ps for the 240 um trunk to
-the far corner of the west band, the insertion comes to about 325 ps. The
-measured figure is to be measured.
+the far corner of the west band, the insertion comes to about 325 ps. Run 03
+measured 342 ps at the latest register and 305 ps on average at SS at global
+route, with a skew of 56 ps.
 
 A macro clock pin loads 25 fF, as much as 50 flop clock pins. Hung on a leaf built
 for 20 flops it would raise the leaf from about 15 to 40 fF and its slew beyond
@@ -1139,8 +1142,9 @@ treats any message that a state does not expect as an error. The pipeline model
 follows admission, the scheduler with its masked ready bits, and the ROB cycle by
 cycle, with the stalls and bypasses stated in section 7. Both check data, order
 and freedom from deadlock at the smallest size at which requests collide. Their
-results, what they leave out and the decisions they forced are to be recorded
-here when they have been run, and each counterexample becomes a testbench case.
+sizes, results, what they leave out and the rules they forced are given in the
+Vendace-MRL Protocol Models document, and each counterexample is a testbench
+run (restart, turnaround, and cases in crc_replay and rx_reset).
 
 15 Sign-off
 ===========
