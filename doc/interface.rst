@@ -360,6 +360,13 @@ them, and the block's behaviour is specified only for a far side that does.
 7. When ``lnk_restart`` is 1 it discards its replay buffer, fails its
    outstanding reads, takes full credits and sends restart frames until
    ``lnk_restart`` falls.
+8. It sees every change of ``lnk_restart`` within 64 core cycles, the shortest
+   ``core_rst_n`` pulse, and sees ``lnk_ack_seq``, ``lnk_nak``, the credit
+   pulses and ``lnk_restart`` in the order in which the block drives them.
+   Otherwise a restart frame sent for one restart can end the next, because a
+   restart frame carries no number that tells the two apart.
+9. It keeps fewer than 2,048 frames unacknowledged, so that a replayed frame
+   is always told apart from a new one.
 
 5 DFI port
 ==========
