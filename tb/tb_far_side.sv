@@ -184,10 +184,16 @@ module tb_far_side
     vendace_mrl_tb.u_checker.expected.delete();
   endfunction
 
+  // Until the power-on reset has acted the outputs hold their start values,
+  // so the link is sampled as quiet and in restart.
   always @(posedge core_clk) begin
     core_cycle++;
-    link_history.push_front('{ready: lnk_ready, restart: lnk_restart, ack_seq: lnk_ack_seq, nak: lnk_nak,
-                               cmd_credit: lnk_cmd_credit, wb_credit: lnk_wb_credit});
+    if (vendace_mrl_tb.powered)
+      link_history.push_front('{ready: lnk_ready, restart: lnk_restart, ack_seq: lnk_ack_seq, nak: lnk_nak,
+                                 cmd_credit: lnk_cmd_credit, wb_credit: lnk_wb_credit});
+    else
+      link_history.push_front('{ready: 1'b0, restart: 1'b1, ack_seq: 12'hFFF, nak: 1'b0,
+                                 cmd_credit: 1'b0, wb_credit: 1'b0});
     if (link_history.size() > 64)
       void'(link_history.pop_back());
     seen = link_history[link_delay];
