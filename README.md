@@ -15,7 +15,7 @@ OpenROAD-flow-scripts.
 
 The picture shows run 03 at global route (`scripts/layout_picture.py` on its DEF): the four receive slices on the west edge, the write buffer's two macros stacked at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, under the M8 and M9 mesh.
 
-**Status: not signed off.** Run 03 (`runs/03_full_flow.rst`) met setup and hold at global route with no overflow. Its first detailed route was killed after its first pass (17,547 violations left, 24.5 GB), and the second attempt was still running when this was written, so no final database, GDS or DRC count exists yet and the whole `signoff run` has not been made. Every check that could not run stands in `signoff/pending`. On the run 03 global-route database, signoff's size, structure, crossings, placement, macros and grid checks pass. The testbench, coverage and mutant checks pass, and `signoff run --early` on the run 03 placement passes. The RTL is frozen at this revision: later changes go through an ECO. The measured utilization is below 52%, and the outline that gives 52% is proposed in the specification, section 11.2, for the next pass.
+**Status: not signed off.** Run 03 (`runs/03_full_flow.rst`) met setup and hold at global route with no overflow. Its first detailed route was killed after its first pass (17,547 violations left, 24.5 GB), and the second attempt was still running when this was written, so no final database, GDS or DRC count exists yet and the whole `signoff run` has not been made. Every check that could not run stands in `signoff/pending`. On the run 03 global-route database, signoff's size, structure, crossings, placement, macros, grid and gate-level simulation checks pass. The testbench, coverage and mutant checks pass, and `signoff run --early` on the run 03 placement passes. The RTL is frozen at this revision: later changes go through an ECO. The measured utilization is below 52%, and the outline that gives 52% is proposed in the specification, section 11.2, for the next pass.
 
 ## Targets and results
 
