@@ -11,7 +11,10 @@ LOGS          = $(WORK_HOME)/logs/asap7/vendace_mrl/base
 
 export TMPDIR = /tmp
 
-ORFS = $(MAKE) --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makefile \
+# The flow's own stages are run one after another: under the parallel CI make,
+# stages named together would otherwise start side by side and read databases
+# that are not written yet.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(WORK_HOME) FLOW_HOME=$(FLOW_HOME)
 
 # ------------------------------------------------------------------------------
