@@ -55,17 +55,23 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 
 # test_mode is low in functional operation. Held here, the reset bypass muxes
 # pass only the synchronized resets.
-set_case_analysis 0 [get_ports test_mode]
-
+#
 # scan_en is low in functional operation and changes only while the clocks are
 # stopped, so sign-off holds it low. The flow sets FLOW_SCAN_ENABLE_FREE to
 # time the chain paths for hold repair. scan_en then reaches every flop in all
 # six domains and is bounded to one core cycle from the port.
+#
+# The flow leaves test_mode free as well. A port under case analysis gets no
+# input buffer and its net no repair, and the net runs to the reset
+# synchronizers of all six domains. It is static in every mode, so its paths
+# are not timed in the flow.
 if {[info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
     set_input_delay -clock core_clk 0 [get_ports scan_en]
     set_max_delay 1000 -ignore_clock_latency -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
+    set_false_path -from [get_ports test_mode]
 } else {
+    set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
 
