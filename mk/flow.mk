@@ -137,8 +137,11 @@ $(VIEWS_DIR)/views.done: $(STAMP_DIR)/final.done $(PROJECT_ROOT)/flow/views.tcl
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci-place check-floorplan
+# CI places without the timing- and routability-driven passes. They move cells
+# but change none of what CI checks (constraints, taps, supplies, pins, macros,
+# chains), and they take most of the time.
 ci-place: $(STAMP_DIR)/floorplan.done
-	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cd $(PROJECT_ROOT) && for mode in func shift; do \
 	    CHECK_MODE=$$mode RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) FLOW_HOME=$(FLOW_HOME) \
 	    openroad -no_init -threads 4 -exit scripts/check_flow.tcl || exit 1; done
