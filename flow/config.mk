@@ -60,6 +60,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_ARGS             = -noabc
+export SYNTH_SCRIPT           = $(PROJECT_ROOT)/flow/synth.tcl
 export ADDER_MAP_FILE         =
 export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = $(shell sed -n 's/^create_clock -name core_clk -period \([0-9.]*\).*/\1/p' $(SDC_FILE))

@@ -25,6 +25,7 @@ CONFIG = $(PROJECT_ROOT)/flow/config.mk
 
 SYNTH_INPUTS     = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) \
                    $(PROJECT_ROOT)/flow/clock_gate.v \
+                   $(PROJECT_ROOT)/flow/synth.tcl \
                    $(PROJECT_ROOT)/constraints/vendace_mrl_func.sdc
 FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/, \
                    floorplan.tcl pin_place.tcl scan_swap.tcl macro_place.tcl tapcell.tcl pdn.tcl)
