@@ -69,11 +69,11 @@ export ABC_CLOCK_PERIOD_IN_PS = $(shell sed -n 's/^create_clock -name core_clk -
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core of 129.6 by 259.2 um (2,400 sites by 960 rows) in a 2.7 um margin. The
-# placed area of the first full-size run plus the tree and repair growth comes
-# to about 52% of it.
-export DIE_AREA  = 0 0 135.0 264.6
-export CORE_AREA = 2.7 2.7 132.3 261.9
+# Core of 125.712 by 251.37 um (2,328 sites by 931 rows) in a 2.7 um margin,
+# the outline fixed at RTL freeze. The routed area of run 04, grown by the
+# word-by-word array mapping, is 52% of it.
+export DIE_AREA  = 0 0 131.112 256.77
+export CORE_AREA = 2.7 2.7 128.412 254.07
 
 export FOOTPRINT_TCL      = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
