@@ -176,6 +176,7 @@ proc port_load {port_name} {
     return $bterm
 }
 
+set output_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < 16} {incr chain} {
     set flops [lindex $chains $chain]
 
@@ -190,9 +191,22 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
 
     # The RTL ties scan_out low. The port's path is moved from the tie to the
-    # last flop of its chain.
+    # last flop of its chain. A port that the placer left without a buffer,
+    # because it was tied, gets one here.
+    set port [$block findBTerm "scan_out\[$chain\]"]
     set load [port_load "scan_out\[$chain\]"]
     $load disconnect
+    if {$load eq $port} {
+        set buffer [odb::dbInst_create $block $output_buffer "scan_output_buffer_$chain"]
+        set output [odb::dbNet_create $block "scan_output_buffer_${chain}_net"]
+        $port connect $output
+        [$buffer findITerm Y] connect $output
+        set load [$buffer findITerm A]
+
+        lassign [$port getFirstPinLocation] found port_x port_y
+        $buffer setLocation $port_x [expr {$port_y + [$block getDbUnitsPerMicron]}]
+        $buffer setPlacementStatus PLACED
+    }
     $load connect $previous
 
     set last [lindex $flops end]
