@@ -40,10 +40,12 @@ gray:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The project's own checks run after the command whatever its verdict, and
-# the target fails if either failed.
-signoff: final
-	signoff run $(SIGNOFF); status=$$?; $(MAKE) own-checks && exit $$status
+# The sign-off run reads the closing ECO's result. The project's own checks
+# run after the command whatever its verdict, and the target fails if either
+# failed.
+signoff: eco
+	signoff run $(SIGNOFF) -D variant=eco; status=$$?; \
+	    $(MAKE) own-checks RESULTS=$(ECO_RESULTS) && exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

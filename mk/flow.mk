@@ -108,8 +108,10 @@ $(STAMP_DIR)/final.done: $(STAMP_DIR)/final.hash $(STAMP_DIR)/route.done
 # Hand-off views
 # ------------------------------------------------------------------------------
 
+# The views are written from the closing ECO's result, which is what is
+# signed off.
 VIEWS_DIR = $(PROJECT_ROOT)/build/views
-VIEW_RUN  = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl VIEWS_DIR=$(VIEWS_DIR)
+VIEW_RUN  = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl VIEWS_DIR=$(VIEWS_DIR)
 
 .PHONY: views
 views: $(VIEWS_DIR)/views.done
@@ -119,15 +121,45 @@ signoff: views
 
 # The timing models need the SPEF, so it is copied first. Each corner is
 # written in an openroad session of its own.
-$(VIEWS_DIR)/views.done: $(STAMP_DIR)/final.done $(PROJECT_ROOT)/flow/views.tcl
+$(VIEWS_DIR)/views.done: $(STAMP_DIR)/eco.done $(PROJECT_ROOT)/flow/views.tcl
 	mkdir -p $(VIEWS_DIR)
-	cp $(RESULTS)/6_final.gds  $(VIEWS_DIR)/vendace_mrl.gds
-	cp $(RESULTS)/6_final.v    $(VIEWS_DIR)/vendace_mrl.v
-	cp $(RESULTS)/6_final.spef $(VIEWS_DIR)/vendace_mrl.spef
+	cp $(ECO_RESULTS)/6_final.gds  $(VIEWS_DIR)/vendace_mrl.gds
+	cp $(ECO_RESULTS)/6_final.v    $(VIEWS_DIR)/vendace_mrl.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/vendace_mrl.spef
 	cp $(PROJECT_ROOT)/constraints/vendace_mrl_func.sdc $(PROJECT_ROOT)/constraints/vendace_mrl_shift.sdc $(VIEWS_DIR)/
 	$(VIEW_RUN) VIEW=abstract RUN_LOG_NAME_STEM=7_views_abstract
 	$(VIEW_RUN) VIEW=slow     RUN_LOG_NAME_STEM=7_views_slow
 	$(VIEW_RUN) VIEW=fast     RUN_LOG_NAME_STEM=7_views_fast
+	touch $@
+
+# ------------------------------------------------------------------------------
+# Closing ECO on the routed database
+# ------------------------------------------------------------------------------
+
+# The repairs are judged on sign-off's own extraction of the routed database.
+# Their result is the eco variant of the flow, with its own final database,
+# netlist and GDS, which the sign-off run then reads (-D variant=eco).
+ECO_RESULTS      = $(WORK_HOME)/results/asap7/vendace_mrl/eco
+ECO_EXTRACTION   = $(PROJECT_ROOT)/build/signoff/eco_extraction
+ECO_SETUP_MARGIN = 0
+ECO_HOLD_MARGIN  = 5
+ECO_RUN          = $(ORFS) FLOW_VARIANT=eco
+
+.PHONY: eco
+eco: $(STAMP_DIR)/eco.done
+
+$(eval $(call content_stamp,eco,final,,$(PROJECT_ROOT)/flow/eco.tcl))
+
+$(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash $(STAMP_DIR)/final.done
+	signoff run $(SIGNOFF) --only parasitics -j 4 --out $(ECO_EXTRACTION)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
+	$(ECO_RUN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    ECO_SPEF_DIR=$(ECO_EXTRACTION)/parasitics ECO_SPEF_SLOW=SS.spef ECO_SPEF_FAST=FF.spef \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ECO_RUN) do-6_report
+	$(ECO_RUN) do-gds
 	touch $@
 
 # ------------------------------------------------------------------------------

@@ -5,10 +5,15 @@
 include = ["signoff/vendace_mrl.limits.toml", "signoff/vendace_mrl_bumps.toml"]
 design  = "design.json"
 
+# The flow's own result is the base variant, and the closing ECO's is the eco
+# variant (-D variant=eco). Both come from the same synthesized netlist.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/asap7/vendace_mrl/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/vendace_mrl/base/6_final.odb"
-gds   = "build/flow/results/asap7/vendace_mrl/base/6_final.gds"
+odb   = "build/flow/results/asap7/vendace_mrl/$variant/6_final.odb"
+gds   = "build/flow/results/asap7/vendace_mrl/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
