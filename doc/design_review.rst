@@ -144,8 +144,8 @@ each. Results are filled in as the runs are made.
      - Reset crossing entries for func, and a shift entry with the bypass as
        its reason.
      - Crossing check in both modes.
-     - Crossings check passed 11 of 11 entries in both modes on the run 03
-       placement; the whole run on the final netlist is open.
+     - Pass. The crossings check passed all 11 entries in both modes in the
+       whole sign-off run of run 04, on the final netlist.
    * - R12
      - A macro clock pin loads 25 fF. Hung on a leaf built for 20 flops it takes
        the leaf from about 15 to 40 fF, the clock slew at TT from 40 to 94 ps
@@ -155,9 +155,10 @@ each. Results are filled in as the runs are made.
        registers' mean arrival or slightly early.
      - Clock tree run. Slew at each macro clock pin within 60 ps and macro
        arrivals within the skew budget, by the project's skew script.
-     - Run 03 at global route: SRAM clock pin slew 42 to 45 ps at TT, arrivals 0
-       to 21 ps after the registers' mean, core_clk skew with them 56 ps (clock
-       script).
+     - Pass. Run 04 final, extracted: SRAM clock pin slew 42.6 to 43.3 ps at
+       TT, arrivals 0.5 to 9.9 ps after the registers' mean at SS, core_clk
+       skew 30.7 ps (clock script). Sign-off's clocks check passed all 40
+       items.
    * - R13
      - The eight regfiles draw 32 mW in about 16.7 by 134.4 um, about 14 W/mm2,
        5.5 times the block average that the IR estimate used.
@@ -166,8 +167,9 @@ each. Results are filled in as the runs are made.
        split if needed.
      - IR run with the bump array as sources. Drop per rail at most 2%, and the
        worst region named in the run record.
-     - Open. The bump array is configured (21.6 um pitch), and signoff ir has
-       not run on a final database yet.
+     - Fails. Run 04: 12.2% on VDD and 10.3% on VSS, worst at the lane 0
+       register files, with one feed point a bump; 5.0% with 16 um pads
+       modelled. The grid is to be made denser before the next routed run.
    * - R14
      - The locked cell limit of 100,000 lets the size check pass 150,000
        synthesized cells, three times the planned size.
@@ -190,8 +192,9 @@ each. Results are filled in as the runs are made.
      - Project scripts for utilization, insertion and skew, each seen to fail
        once on a bad input. Each latency figure printed once per run with the
        run's maximum.
-     - Scripts written and each seen to fail on a bad input. Run 03 at global
-       route: utilization 48.7% (miss), core_clk insertion 342 ps, skew 56 ps.
+     - Scripts written and each seen to fail on a bad input. Run 04 final:
+       utilization 48.7% (miss), core_clk insertion 278.8 ps, skew 30.7 ps.
+       Run 05 on the frozen outline: 52.3% at global route.
    * - S1
      - A core reset alone leaves the far side with the old sequence numbers,
        credits and outstanding reads. Its next frame is dropped as ahead of
@@ -215,9 +218,11 @@ each. Results are filled in as the runs are made.
      - Reset timed as an ordinary path in STA. Bench run asserting
        ``core_rst_n`` at many phases during traffic, every DFI cycle a legal
        command or deselect.
-     - Retiming flops in every reset synchronizer. The core_reset run asserts
-       the reset after an ACT, a WRA and a REF with every DFI command checked
-       (pass). Timing of the reset paths waits for the whole run.
+     - Pass. Retiming flops in every reset synchronizer. The core_reset run
+       asserts the reset after an ACT, a WRA and a REF with every DFI command
+       checked. In the whole sign-off run of run 04 every setup path, the
+       reset paths among them, met timing in both modes at all corners, and
+       the constrained check found nothing unconstrained.
    * - S3
      - A nak is sent once per gap. When the replayed frame is corrupted again,
        no further nak comes and the link hangs.

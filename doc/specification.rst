@@ -967,11 +967,27 @@ Item, run 03 at global route                Area (um2)
 total                                       16,371
 ==========================================  ==========
 
-That is 48.7% of the run 03 core. The outline proposed at RTL freeze for 52%
-is therefore a core of 16,371 / 0.52 = 31,482 um2 with the height twice the
-width, rounded to whole sites (0.054 um) and rows (0.27 um): 125.55 by 251.1 um
-(2,325 sites by 930 rows, 31,526 um2, 51.9%), in a 2.7 um margin, so a die of
-130.95 by 256.5 um.
+That is 48.7% of the run 03 core. Detailed routing (run 04) adds no cells, so
+the routed database holds the same area. At RTL freeze the register arrays were
+mapped to flops word by word in synthesis, so that every register keeps the
+name it has in the RTL, which grew the synthesized cell area from 14,530 to
+14,632 um2 (0.7%). The outline is fixed
+from these figures, as derived in the table below.
+
+==========================================  ==========
+Item, for the fixed outline                 Area (um2)
+==========================================  ==========
+standard cells, 10,151 grown by 0.7%        10,222
+tap and end cells, about 5,250              152
+11 macros                                   6,062
+total                                       16,436
+core at 52%                                 31,608
+==========================================  ==========
+
+With the height twice the width, rounded to whole sites (0.054 um) and rows
+(0.27 um), the core measures 125.712 by 251.37 um (2,328 sites by 931 rows,
+31,600 um2, 52.0%). In a 2.7 um margin the die measures 131.112 by
+256.77 um. Run 05 is the first on this outline.
 
 11.3 Placement
 --------------
@@ -1038,8 +1054,8 @@ pins the ROB. The 54 south pins use M5.
 11.5 Power grid and IR drop
 ---------------------------
 
-Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, sparse
-M7 straps and an M8 and M9 mesh, with the supply pins on M9. Each macro gets M5
+Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps, M7
+straps and an M8 and M9 mesh, with the supply pins on M9. Each macro gets M5
 and M6 straps over its M4 supply pins. The supply is fed by a power-bump array
 over the block, not by the whole strap set, and the README states the bump
 pitch.
@@ -1053,9 +1069,28 @@ uniform current density J, the worst drop grows with J x p squared. Over the ROB
 column the feed pitch must therefore be about 0.43 times (1 over the square root
 of 5.5) the pitch that meets the limit at the average density, or the ROB pairs
 are split into two groups with logic between them. The bump pitch was set at
-21.6 um, the M9 strap pitch with VDD and VSS alternating, from this density
-ratio. The first IR run on a final database has not been made yet, so the drop
-per rail and the worst region are not measured.
+21.6 um, with VDD and VSS alternating, from this density ratio.
+
+The first IR run on a final database (run 04) found the drop far above the
+limit, because the whole block, not only the ROB column, draws more than the
+first estimate: 115 mW on the workload, 3.2 W/mm2. The table below gives the
+drop of that grid and of two denser trial grids on the same database. A bump
+fed at one point of its strap reads the spreading resistance of the thin M9
+strap around that point, so each bump is taken as a 16 um pad fed along its
+own strap.
+
+===================================================  ===========  ===========
+Grid, run 04 database                                VDD drop     VSS drop
+===================================================  ===========  ===========
+M5, M6 at 5.4 um, M7 to M9 at 21.6 um, point feeds   12.2%        10.3%
+same grid, 16 um pads                                5.0%         4.5%
+M7 to M9 at 10.8 um, 16 um pads                      2.01%        2.03%
+M5, M6 at 2.7 um and M7 to M9 at 10.8 um, 16 um pads 1.58%        1.35%
+===================================================  ===========  ===========
+
+The grid therefore has M5 and M6 straps at 2.7 um and the M7, M8 and M9 straps
+at 10.8 um, with the bumps still at 21.6 um on every second strap pair. The
+worst drop stays at the ROB register files.
 
 12 Clocking
 ===========

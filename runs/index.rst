@@ -16,9 +16,17 @@ Run                    Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Over
 01 placement           placement           -12.1     -91         -16.2      n/a       n/a    15,790
 02 first clock tree    clock tree, halted  -892      -170,668    -57.1      n/a       n/a    n/a
 03 full flow           global route        +5.8      0           +10.0      0         open   16,371
+04 route and sign-off  final, GDS          +20.5     0           -9.0       0         0      16,371
+05 frozen outline      global route        +1.5      0           +10.0      0         n/a    16,541
 =====================  ==================  ========  ==========  =========  ========  =====  ==========
 
 Run 01 timed ideal clocks. Run 02 was stopped during hold repair, with its
-SRAM clocks on the wrong nets. Run 03 is listed at the last stage it had
-finished when its record was written. Its hold slack sits at the flow's 10 ps
-hold margin.
+SRAM clocks on the wrong nets. Run 03 is listed at global route, where its
+hold slack sits at the flow's 10 ps hold margin. Run 04 routed the run 03
+database and is listed with sign-off's figures on the extracted layout, with
+5% OCV (setup at SS, hold at FF, TNS of setup; DRC is the router's count and
+sign-off's DRC found no error beyond the stock markers). Run 05 is the first
+run on the frozen outline and stopped at global route.
+
+``runs/signoff.csv`` holds the figures of record, written by
+``signoff run --record`` in the whole sign-off run of run 04.

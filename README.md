@@ -13,9 +13,9 @@ OpenROAD-flow-scripts.
 
 ![Layout of vendace_mrl](doc/layout.png)
 
-The picture shows run 03 at global route (`scripts/layout_picture.py` on its DEF): the four receive slices on the west edge, the write buffer's two macros stacked at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, under the M8 and M9 mesh.
+The picture shows the final GDS of run 04 (`scripts/layout_picture.py`): the write buffer's two macros stacked at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, with the receive slices along the west edge and the DFI registers along the east.
 
-**Status: not signed off.** Run 03 (`runs/03_full_flow.rst`) met setup and hold at global route with no overflow. Its first detailed route was killed after its first pass (17,547 violations left, 24.5 GB), and the second attempt was still running when this was written, so no final database, GDS or DRC count exists yet and the whole `signoff run` has not been made. Every check that could not run stands in `signoff/pending`. On the run 03 global-route database, signoff's size, structure, crossings, placement, macros, grid and gate-level simulation checks pass. The testbench, coverage and mutant checks pass, and `signoff run --early` on the run 03 placement passes. The RTL is frozen at this revision: later changes go through an ECO. The measured utilization is below 52%, and the outline that gives 52% is proposed in the specification, section 11.2, for the next pass.
+**Status: not signed off.** Run 04 (`runs/04_route_final.rst`) routed the run 03 database with no violation and made the first GDS and the first whole `signoff run`: SIGNOFF FAIL, with 24 checks passed (DRC, LVS, routing, crossings, clocks, power, gate-level simulation and the rest), failed `ir` (12.2% drop against 2%), `slack` (one scan-input hold endpoint at -9.0 ps) and `electrical` (the test_mode net's slew and 11 unbuffered scan outputs), and open `rtl` (register arrays unpaired). Each miss stands in `signoff/pending` with its figure and fix. The synthesis, test_mode and scan-output fixes are in the flow, and the RTL comparison passes on the run 05 global-route netlist. The hold, slew and scan-output misses have an ECO stage on the routed database (`make eco`). The power grid has been made denser, which met the drop limit in a trial on the run 04 database (1.58%), and no routed run has it yet. The RTL is frozen, and the outline is fixed at 52% (core 125.712 by 251.37 um, specification section 11.2). Run 05 on that outline reached global route with setup and hold met and 52.3% utilization; it has not been routed yet.
 
 ## Targets and results
 
@@ -26,27 +26,29 @@ are estimates.
 
 | Target | Specification | Measured | Run or check |
 |---|---|---|---|
-| Setup, functional mode, SS | slack at least 0 at 1.111 ns (core), 1.25 ns (rx), 4 ns (ring), 3% uncertainty | worst +5.8 ps (rx_clk2 clock gate enable); core_clk +73.8 ps; TNS 0 | run 03, global route, estimated parasitics |
-| Hold, FF | slack at least 0, 10 ps uncertainty | +10.0 ps (the flow's 10 ps margin kept) | run 03, global route |
-| Port budgets | slices 60 to 450 ps at the pin; rsp, lnk and DFI out 400 ps; DFI in 445 ps; ring 2.0 ns | written as specified; `sdc` passes | `signoff run --early`, run 03 placement |
-| core_clk insertion and skew | at most 350 ps and 80 ps | 342 ps and 56 ps at SS, 230 ps and 55 ps at FF (no OCV) | `scripts/clock_report.tcl`, run 03 global route |
-| rx_clk insertion and skew | at most 350 ps and 80 ps | 176 to 192 ps, skew 18 to 20 ps at SS | same |
-| SRAM clock pins | slew at most 60 ps (TT), near the registers' mean | 42 to 45 ps; 0 to 21 ps after the mean at SS | same |
-| Gray pointer bits | each under 500 ps, spread within 100 ps | worst 41.6 ps, spread 19.1 ps | `scripts/crossing_report.tcl`, run 03 global route (`runs/03_crossings.rst`) |
-| Synchronizer first-to-second slack | at least 70% of the capturing period | worst 876 ps against 778 (core), 1,098 against 875 (rx), 3,763 against 2,800 (ring) | same |
-| SLVT share | at most 28% of cells | 9.7% | `scripts/vt_share.tcl`, run 03 global route |
-| Utilization | 52% | 48.7% (miss; 52% outline proposed) | `scripts/utilization.tcl`, run 03 global route |
-| Outline | twice as tall as wide | core 129.6 by 259.2 um (2.000) | same |
-| Routing layers | M1 to M7 for signals | M2 to M7; global route overflow 0 | run 03 |
-| Static IR drop | 2% per rail with 3 mW a single-port and 4 mW a two-port macro | not yet measured | `signoff` ir, not run |
+| Setup, both modes, SS | slack at least 0 at 1.111 ns (core), 1.25 ns (rx), 4 ns (ring), 3% uncertainty, 5% OCV | func +20.5 ps, shift +269.6 ps; met at TT and FF too | run 04, `signoff` slack, extracted |
+| Hold, both modes, FF | slack at least 0, 10 ps uncertainty | -9.0 ps on one endpoint (scan_in[2] to a synchronizer's scan input), -1.8 ps at SS (miss) | same |
+| Port budgets | slices 60 to 450 ps at the pin; rsp, lnk and DFI out 400 ps; DFI in 445 ps; ring 2.0 ns | written as specified; `sdc`, `constrained`, `exceptions` and `clocks` pass | run 04, `signoff` |
+| core_clk insertion and skew | at most 350 ps and 80 ps | 278.8 ps and 30.7 ps at SS, 171.8 ps and 28.1 ps at FF (no OCV) | `scripts/clock_report.tcl`, run 04 final |
+| rx_clk insertion and skew | at most 350 ps and 80 ps | 168.9 to 188.5 ps, skew 15.9 to 17.4 ps at SS | same |
+| SRAM clock pins | slew at most 60 ps (TT), near the registers' mean | 42.6 to 43.3 ps; 0.5 to 9.9 ps after the mean at SS | same |
+| Gray pointer bits | each under 500 ps, spread within 100 ps | worst 42.2 ps, spread 30.2 ps | `scripts/crossing_report.tcl`, run 04 final (`runs/04_crossings.rst`) |
+| Synchronizer first-to-second slack | at least 70% of the capturing period | worst 877 ps against 778 (core), 1,099 against 875 (rx), 3,766 against 2,800 (ring) | same |
+| SLVT share | at most 28% of cells | 9.7% | `scripts/vt_share.tcl`, run 04 final |
+| Utilization | 52% | 48.7% on the run 03 core (miss); 52.3% on the frozen outline at global route | `scripts/utilization.tcl`, run 04 final and run 05 |
+| Outline | twice as tall as wide, fixed at RTL freeze | core 125.712 by 251.37 um (2.000), from run 05 on | `flow/config.mk`, specification 11.2 |
+| Routing layers | M1 to M7 for signals | M2 to M7; 0 router violations; `routing` passes | run 04 |
+| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (LVS traces pins only: ASAP7 has no LVS deck) | run 04, `signoff` |
+| Static IR drop | 2% per rail with 3 mW a single-port and 4 mW a two-port macro | 12.2% VDD, 10.3% VSS (miss); 1.58% and 1.35% with the denser grid and 16 um pads now in the flow | run 04, `signoff` ir, and a trial on the run 04 database |
+| Power | reported | 115.0 mW at TT on the workload, 88.6 mW of it macros | run 04, `signoff` power |
 | Throughput | one completion per 4.0 cycles on random reads | 3.59 cycles (6,144 reads) | bench workload run |
 | Read data to response | at most 6 cycles | 5 cycles in every run that measures it | bench |
 | Ingress | at most 8 cycles (pipeline latency) | RTL assertion held in all twelve runs; 12 cycles port to port | bench ingress_latency run |
-| Size | about 50,000 cells planned; ceiling 100,000 | 61,809 synthesized at EB_DEPTH 6; 66,907 after repair and tree | run 03 |
-| Scan | 16 chains, none crossing a domain, about 1,000 flops at most | 16 chains, longest 921 flops; flush of all chains passes | `tests/run_scan_flush.sh`, run 03 global route |
-| Reset, four-state | no control output unknown after reset | passes on the synthesized netlist | `tests/run_four_state.sh`, run 03 synthesis |
-| Function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | all twelve runs pass; coverage passes; mutants pass | `signoff run --only bench,coverage,mutants` |
-| DRC, LVS, antenna, power | no error beyond a stock block's | not yet run | `signoff`, pending |
+| Size | about 50,000 cells planned; ceiling 100,000 | 61,809 synthesized (run 03 and 04), 66,907 after repair and tree; 63,555 synthesized in run 05 | runs 03 to 05 |
+| Scan | 16 chains, none crossing a domain, about 1,000 flops at most | 16 chains, longest 921 flops; flush of all chains passes | `tests/run_scan_flush.sh`, run 04 final |
+| Reset, four-state | no control output unknown after reset | passes on the final netlist | `tests/run_four_state.sh`, run 04 final |
+| Function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | all twelve runs pass on RTL and both netlists; 99.3% lines, 97.9% branches; mutants 86.7% and 95% | run 04, `signoff` |
+| Equivalence | final netlist equal to the synthesized one, and matching the RTL | `equiv` passes; `rtl` open on run 04 (unpaired arrays), passes on the run 05 global-route netlist | runs 04 and 05 |
 
 The mutant check leaves four survivors in its general draw and one in control logic that no test at the ports can reach: a constant bit in the write-buffer slot field of read commands and in the ROB slot stored for writes (fields that nothing reads for that kind of request), a ROB register-file read enable stuck at 1 (extra reads that no output uses), and the ROB's low-half ready bit also set by the high-half write (the DFI always returns the low half first). The control survivor is in the write-data slot pipeline at a write latency no run uses.
 
@@ -58,12 +60,14 @@ The mutant check leaves four survivors in its general draw and one in control lo
 | `make bench` | Builds the testbench with Verilator and runs its twelve runs |
 | `make model` | Runs the two Murphi models and their broken variants (rumur, outside CI) |
 | `make synth`, `place`, `cts`, `route`, `final` | Flow stages; each reruns when the content of its inputs changes |
+| `make eco` | The closing ECO on the routed database: hold, slew and scan-output repairs judged on sign-off's extraction, incremental routing, and the eco variant's final database and GDS |
 | `make views` | Hand-off views into `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make signoff` | Rebuilds the level to GDS from a clean checkout, runs `signoff run signoff/vendace_mrl.toml` and the project's own checks (`make own-checks`) |
 
-CI aims at 20 minutes and takes longer: the function checks take about
-10 minutes and the flow through global placement about 30, side by side, on
-8 cores.
+CI aims at 20 minutes and takes about 29 on a clean checkout (measured with
+a detailed route running beside it): the function checks take about
+10 minutes and the flow through global placement about 25, side by side, on
+8 cores. CI places without the timing- and routability-driven passes.
 
 The project needs these installed tools: the `signoff` command, which is the
 project's sign-off and the only judge of it (only SIGNOFF PASS is signed off),
@@ -85,10 +89,14 @@ the pins to the ACT on the DFI).
 ## Power feed assumption
 
 Static IR drop is judged with the supplies fed at a power-bump array over the
-block, not over every top strap: one bump every 21.6 um on alternate M9 straps
-of VDD and VSS (72 bumps), as `scripts/bump_sources.py` writes them into
-`signoff/vendace_mrl_bumps.toml`. The chip's bump plan must give at least this
-density over the block.
+block, not over every top strap: one bump every 21.6 um, VDD and VSS
+alternating, each a 16 um pad that feeds its own M9 strap along its length (66
+bumps on the frozen outline). `scripts/bump_sources.py` writes the feed points
+into `signoff/vendace_mrl_bumps.toml`. The chip's bump plan must give at least
+this density and pad size over the block. Run 04 fed each bump at one point
+and missed the 2% limit (12.2%). The grid was then made denser, which met the
+limit in a trial on the run 04 database (1.58%), and it is the flow's grid
+from the next routed run on (`runs/04_route_final.rst`, section 5).
 
 ## Documents
 
