@@ -152,8 +152,8 @@ and M5, M6 at 2.7 um pitch                      1.58%        1.35%
 =======================
 
 * The ECO stage (``flow/eco.tcl``) was started on this database for the hold,
-  slew and scan-output misses. Its result is given in section 7 where it
-  finished.
+  slew and scan-output misses. Its state at the time of writing is given in
+  section 7. It has not been signed off.
 * The second trial grid and the pad model are now the flow's
   (``flow/pdn.tcl``, ``scripts/bump_sources.py``), from run 06 on. The trial
   grids were judged for drop only, on the run 04 placement and wires, and
@@ -161,3 +161,29 @@ and M5, M6 at 2.7 um pitch                      1.58%        1.35%
   yet.
 * Sign-off's clocks check passed on all 40 items, but insertion against the
   350 ps limit is measured only by the project's clock script, without OCV.
+
+7. ECO stage
+============
+
+The ECO stage read this run's final database with sign-off's SS and FF
+extraction and the flow's constraints on the built tree. Before the repairs it
+timed setup at +20.5 ps, as sign-off did, and hold at +2.6 ps, where sign-off
+read -1.8 ps at SS and -9.0 ps at FF on the scan_in[2] path. That difference
+was not traced, so it is not known whether the 5 ps hold margin covers that
+endpoint. The repairs printed::
+
+    [INFO RSZ-0034] Found 2 slew violations.
+    [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 21 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 15 hold buffers.
+
+Legalization moved only the new and resized cells (at most 1.7 um). The
+incremental detailed route then took every pass over the whole die: 495
+violations after the first pass, 376 after the second, and the third was still
+running when this record was written. The ECO's final database, GDS and sign-off
+run are therefore the next work, and the misses of section 3 stand in
+``signoff/pending`` with run 04's figures. The next ECO round should repair hold
+with a larger margin on the scan inputs. Why its detailed route revisits the
+whole die, for a few dozen added cells, is not known yet.
+

@@ -15,7 +15,7 @@ OpenROAD-flow-scripts.
 
 The picture shows the final GDS of run 04 (`scripts/layout_picture.py`): the write buffer's two macros stacked at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, with the receive slices along the west edge and the DFI registers along the east.
 
-**Status: not signed off.** Run 04 (`runs/04_route_final.rst`) routed the run 03 database with no violation and made the first GDS and the first whole `signoff run`: SIGNOFF FAIL, with 24 checks passed (DRC, LVS, routing, crossings, clocks, power, gate-level simulation and the rest), failed `ir` (12.2% drop against 2%), `slack` (one scan-input hold endpoint at -9.0 ps) and `electrical` (the test_mode net's slew and 11 unbuffered scan outputs), and open `rtl` (register arrays unpaired). Each miss stands in `signoff/pending` with its figure and fix. The synthesis, test_mode and scan-output fixes are in the flow, and the RTL comparison passes on the run 05 global-route netlist. The hold, slew and scan-output misses have an ECO stage on the routed database (`make eco`). The power grid has been made denser, which met the drop limit in a trial on the run 04 database (1.58%), and no routed run has it yet. The RTL is frozen, and the outline is fixed at 52% (core 125.712 by 251.37 um, specification section 11.2). Run 05 on that outline reached global route with setup and hold met and 52.3% utilization; it has not been routed yet.
+**Status: not signed off.** Run 04 (`runs/04_route_final.rst`) routed the run 03 database with no violation and made the first GDS and the first whole `signoff run`: SIGNOFF FAIL, with 24 checks passed (DRC, LVS, routing, crossings, clocks, power, gate-level simulation and the rest), failed `ir` (12.2% drop against 2%), `slack` (one scan-input hold endpoint at -9.0 ps) and `electrical` (the test_mode net's slew and 11 unbuffered scan outputs), and open `rtl` (register arrays unpaired). Each miss stands in `signoff/pending` with its figure and fix. The synthesis, test_mode and scan-output fixes are in the flow, and the RTL comparison passes on the run 05 global-route netlist. The hold, slew and scan-output misses have an ECO stage on the routed database (`make eco`), which was started on run 04 but whose incremental route had not finished at this writing, so its result is not signed off. The power grid has been made denser, which met the drop limit in a trial on the run 04 database (1.58%), and no routed run has it yet. The RTL is frozen, and the outline is fixed at 52% (core 125.712 by 251.37 um, specification section 11.2). Run 05 on that outline reached global route with setup and hold met and 52.3% utilization; it has not been routed yet.
 
 ## Targets and results
 
