@@ -64,10 +64,11 @@ The mutant check leaves four survivors in its general draw and one in control lo
 | `make views` | Hand-off views into `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make signoff` | Rebuilds the level to GDS from a clean checkout, runs `signoff run signoff/vendace_mrl.toml` and the project's own checks (`make own-checks`) |
 
-CI aims at 20 minutes and takes about 29 on a clean checkout (measured with
-a detailed route running beside it): the function checks take about
-10 minutes and the flow through global placement about 25, side by side, on
-8 cores. CI places without the timing- and routability-driven passes.
+CI aims at 20 minutes. On a clean checkout with an empty HOME it took 20.4
+minutes (1,222 s) with a detailed route running beside it: the function checks
+take about 10 minutes and the flow through global placement about 20, side by
+side, on 8 cores. CI places without the timing- and routability-driven
+passes.
 
 The project needs these installed tools: the `signoff` command, which is the
 project's sign-off and the only judge of it (only SIGNOFF PASS is signed off),
