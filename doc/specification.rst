@@ -984,10 +984,20 @@ total                                       16,436
 core at 52%                                 31,608
 ==========================================  ==========
 
-With the height twice the width, rounded to whole sites (0.054 um) and rows
-(0.27 um), the core measures 125.712 by 251.37 um (2,328 sites by 931 rows,
-31,600 um2, 52.0%). In a 2.7 um margin the die measures 131.112 by
-256.77 um. Run 05 is the first on this outline.
+The outline is the block's boundary as chip integration sees it: the die in
+the DEF and the SIZE in the LEF. The die is twice as tall as wide, 129.6 by
+259.2 um (33,592 um2), so that the power-bump pitch of 21.6 um divides both
+sides (6 by 12 bumps). In a 2.7 um margin the core measures 124.2 by 253.8 um
+(2,300 sites of 0.054 um by 940 rows of 0.27 um, 31,522 um2), which holds the
+16,436 um2 above at 52.1%. Run 05 used an earlier core of 125.712 by
+251.37 um, which was twice as tall as wide while its die was not; run 06 is
+the first on this outline.
+
+The finished block must come within 2 points of 52% utilization (standard
+cells and macros over the core area, fill and decap excluded). The routed
+database is measured by ``scripts/utilization.tcl``; the placement check in
+CI estimates the routed figure from global placement with the growth of
+run 04 (6.1%) and holds it to the same tolerance.
 
 11.3 Placement
 --------------

@@ -69,11 +69,13 @@ export ABC_CLOCK_PERIOD_IN_PS = $(shell sed -n 's/^create_clock -name core_clk -
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Core of 125.712 by 251.37 um (2,328 sites by 931 rows) in a 2.7 um margin,
-# the outline fixed at RTL freeze. The routed area of run 04, grown by the
-# word-by-word array mapping, is 52% of it.
-export DIE_AREA  = 0 0 131.112 256.77
-export CORE_AREA = 2.7 2.7 128.412 254.07
+# Die of 129.6 by 259.2 um, twice as tall as wide, the outline fixed at RTL
+# freeze (specification section 11.2). In a 2.7 um margin its core measures
+# 124.2 by 253.8 um (2,300 sites by 940 rows), which holds the routed area of
+# run 04, grown by the word-by-word array mapping, at 52.1%. The bump pitch of
+# 21.6 um divides both sides of the die.
+export DIE_AREA  = 0 0 129.6 259.2
+export CORE_AREA = 2.7 2.7 126.9 256.5
 
 export FOOTPRINT_TCL      = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
@@ -127,6 +129,7 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/post_cts.tcl
 # ------------------------------------------------------------------------------
 
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+export PRE_GLOBAL_ROUTE_TCL     = $(PROJECT_ROOT)/flow/routing_layers.tcl
 export POST_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/global_connect.tcl
 export PRE_FINAL_REPORT_TCL     = $(PROJECT_ROOT)/flow/final_rc.tcl
 export GDS_ALLOW_EMPTY          = fake.*

@@ -31,7 +31,7 @@ FLOORPLAN_INPUTS = $(addprefix $(PROJECT_ROOT)/flow/, \
                    floorplan.tcl pin_place.tcl scan_swap.tcl macro_place.tcl tapcell.tcl pdn.tcl)
 PLACE_INPUTS     = $(addprefix $(PROJECT_ROOT)/flow/, scan_stitch.tcl global_connect.tcl)
 CTS_INPUTS       = $(addprefix $(PROJECT_ROOT)/flow/, pre_cts.tcl post_cts.tcl scan_reorder.tcl)
-ROUTE_INPUTS     = $(PROJECT_ROOT)/flow/global_connect.tcl
+ROUTE_INPUTS     = $(addprefix $(PROJECT_ROOT)/flow/, global_connect.tcl routing_layers.tcl)
 FINAL_INPUTS     = $(PROJECT_ROOT)/flow/final_rc.tcl
 
 # Each stage also hashes its own sections of config.mk, between the ruled

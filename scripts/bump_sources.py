@@ -49,18 +49,20 @@ def top_straps(text):
     fail(f"no {TOP_LAYER} strap on the core grid in {PDN}")
 
 
-def core_area(text):
-    match = re.search(r"^export CORE_AREA\s*=\s*([0-9. ]+)$", text, re.MULTILINE)
+def area(text, name):
+    match = re.search(rf"^export {name}\s*=\s*([0-9. ]+)$", text, re.MULTILINE)
     if not match:
-        fail(f"no CORE_AREA in {CONFIG}")
+        fail(f"no {name} in {CONFIG}")
     corners = [float(value) for value in match.group(1).split()]
     if len(corners) != 4:
-        fail(f"CORE_AREA has {len(corners)} values")
+        fail(f"{name} has {len(corners)} values")
     return corners
 
 
 straps = top_straps(read(PDN))
-x_low, y_low, x_high, y_high = core_area(read(CONFIG))
+config = read(CONFIG)
+x_low, y_low, x_high, y_high = area(config, "CORE_AREA")
+die_x_low, die_y_low, die_x_high, die_y_high = area(config, "DIE_AREA")
 
 # pdngen centres the first strap on the offset from the core edge and lays
 # VSS before VDD in each pair, as the placed database shows.
@@ -82,10 +84,14 @@ if step < 1 or abs(step * straps["pitch"] - BUMP_PITCH) > 1e-6:
     fail(f"the bump pitch {BUMP_PITCH} is not a multiple of the strap pitch {straps['pitch']}")
 pairs = pairs[::step]
 
-rows = int((y_high - y_low) / BUMP_PITCH + 1e-6)
+# The rows sit on the die's own bump grid, half a pitch in from its edges, and
+# every pad must lie on the core's straps.
+rows = int((die_y_high - die_y_low) / BUMP_PITCH + 1e-6)
 if rows < 1:
-    fail("the core is lower than one bump pitch")
-margin = (y_high - y_low - rows * BUMP_PITCH) / 2 + BUMP_PITCH / 2
+    fail("the die is lower than one bump pitch")
+margin = (die_y_high - die_y_low - rows * BUMP_PITCH) / 2 + BUMP_PITCH / 2 + die_y_low - y_low
+if y_low + margin - PAD_LENGTH / 2 < y_low or y_low + margin + (rows - 1) * BUMP_PITCH + PAD_LENGTH / 2 > y_high:
+    fail("a bump pad reaches beyond the core's straps")
 
 points = int(PAD_LENGTH / straps["width"]) // 2
 sources = {"VDD": [], "VSS": []}

@@ -87,14 +87,33 @@ if {$high_pins + $high_wires > 0} {
 # Outline and utilization
 # ------------------------------------------------------------------------------
 
+# The die is the outline that chip integration sees (the DEF's die, the LEF's
+# SIZE): twice as tall as wide, to three decimals, with the core 2.7 um inside
+# it on every side (specification section 11.2).
+set die_width   [um [$die dx]]
+set die_height  [um [$die dy]]
+set die_ratio   [expr {$die_height / $die_width}]
+if {abs($die_ratio - 2.0) >= 0.0005} {
+    fail [format "die %.3f by %.3f um, height over width %.4f, 2.000 expected" $die_width $die_height $die_ratio]
+} else {
+    pass [format "die %.3f by %.3f um, height over width %.3f" $die_width $die_height $die_ratio]
+}
+
+set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
+                  [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
+set off_margin 0
+foreach margin $margins {
+    if {abs($margin - 2.7) > 0.001} { set off_margin 1 }
+}
+if {$off_margin} {
+    fail "core margins [join $margins {, }] um, 2.7 expected on every side"
+} else {
+    pass "core 2.7 um inside the die on every side"
+}
+
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
 set core_area   [expr {$core_width * $core_height}]
-if {abs($core_height / $core_width - 2.0) > 0.01} {
-    fail [format "core %.1f by %.1f um is not twice as tall as wide" $core_width $core_height]
-} else {
-    pass [format "core %.1f by %.1f um" $core_width $core_height]
-}
 
 set cell_area  0.0
 set macro_area 0.0
@@ -108,16 +127,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Placed cells still grow by the clock tree, hold and repair buffers, for which
-# the core area allows 15% (specification, Core area and outline). The check
-# judges the utilization that the routed block will reach.
-set growth      1.15
+# Placed cells still grow by the clock tree, hold and repair buffers. From
+# global placement to the routed database they grew by 6.1% in run 04 (9,565
+# to 10,151 um2 of cells other than taps), so the check judges the
+# utilization that the routed block will reach with that growth. The
+# specification (section 11.2) holds the finished block within 2 points of
+# 52%.
+set growth      1.061
 set placed      [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set utilization [expr {100.0 * ($cell_area * $growth + $macro_area) / $core_area}]
 set message [format "utilization %.1f%% placed, %.1f%% with growth (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
     $placed $utilization $cell_area $macro_area $core_area]
-if {abs($utilization - 52.0) > 4.0} {
-    fail "$message, 52% +-4 expected"
+if {abs($utilization - 52.0) > 2.0} {
+    fail "$message, 52% +-2 expected"
 } else {
     pass $message
 }

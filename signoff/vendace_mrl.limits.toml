@@ -115,3 +115,10 @@ max    = 4.0
 [[goal]]
 figure = "bench_max_read_to_response_cycles"
 max    = 6
+
+# Outline fixed at RTL freeze: a die of 129.6 by 259.2 um, twice as tall as
+# wide, whose 124.2 by 253.8 um core holds the routed area at 52%
+[[goal]]
+figure = "die_area_um2"
+min    = 33592.0
+max    = 33593.0
