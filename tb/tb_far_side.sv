@@ -116,6 +116,7 @@ module tb_far_side
 
   int     command_credits = CMD_CREDITS;
   int     beat_credits    = WB_CREDITS;
+  int     min_beat_credits = WB_CREDITS;
   bit     restart_mode    = 1'b1;
   bit     restart_seen    = 1'b0;
   bit     nak_pending     = 1'b0;
@@ -338,6 +339,8 @@ module tb_far_side
           break;
         has_write = 1'b1;
         beat_credits--;
+        if (beat_credits < min_beat_credits)
+          min_beat_credits = beat_credits;
         frame.beat_valid = 1'b1;
         frame.beat       = request_data[index];
       end

@@ -13,8 +13,9 @@ module vendace_mrl_tb;
   // Clocks and resets
   // ===========================================================================
 
-  localparam real RING_PERIOD_NS = 4.0;
-  localparam int  RESET_CYCLES   = 72;
+  localparam real RING_PERIOD_NS    = 4.0;
+  localparam int  RESET_CYCLES      = 72;
+  localparam int  WRITE_LATENCY_MAX = 31;
 
   real  core_period = 1.111;
   logic core_clk    = 1'b0;
@@ -383,14 +384,18 @@ module vendace_mrl_tb;
 
   longint timing_valid_cycle = 0;
 
-  task automatic program_timing(bit non_default);
+  // A write latency of 0 keeps the one of the set.
+  task automatic program_timing(bit non_default, int write_latency = 0);
     dram_timing_t value;
     value = non_default ? timing_set() : TIMING_DEFAULT;
+    if (write_latency > 0)
+      value.write_latency = 5'(write_latency);
+    if (value.write_latency != TIMING_DEFAULT.write_latency)
+      reg_write(REG_WRITE_LATENCY, value.write_latency);
     if (non_default) begin
       reg_write(REG_TRAS, value.tras);
       reg_write(REG_TRC, value.trc);
       reg_write(REG_READ_LATENCY, value.read_latency);
-      reg_write(REG_WRITE_LATENCY, value.write_latency);
       reg_write(REG_TCCD_S, value.tccd_s);
       reg_write(REG_TRRD_S, value.trrd_s);
       reg_write(REG_TWTR_L, value.twtr_l);
@@ -414,10 +419,10 @@ module vendace_mrl_tb;
     check(waited < timeout, $sformatf("link not up after %0d cycles", timeout));
   endtask
 
-  task automatic bring_up(bit non_default);
+  task automatic bring_up(bit non_default, int write_latency = 0);
     wait (core_rst_n && ring_rst_n);
     repeat (6) @(posedge ring_clk);
-    program_timing(non_default);
+    program_timing(non_default, write_latency);
     wait_link(4000);
     u_far.mirror_enable = 1'b1;
   endtask
@@ -1261,12 +1266,17 @@ module vendace_mrl_tb;
   // Writes at the highest rate, then read back
   // ---------------------------------------------------------------------------
 
+  // The longest write latency carries each beat's write-buffer slot through
+  // every stage of the write-data line, while other beats hold other slots.
   task automatic run_write_collide();
     u_far.load("write_collide");
     u_dram.phy_delay = 3;
-    bring_up(1'b1);
+    bring_up(1'b1, WRITE_LATENCY_MAX);
     u_far.enqueue(0, u_far.request_total);
     drain(10000);
+    $display("write beats held at once: %0d", WB_CREDITS - u_far.min_beat_credits);
+    check(WB_CREDITS - u_far.min_beat_credits >= 8,
+          $sformatf("at most %0d write beats held at once", WB_CREDITS - u_far.min_beat_credits));
     check_writes_done();
     report_latency(1'b0);
     check_quiet_counters();
