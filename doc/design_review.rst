@@ -277,3 +277,60 @@ since ``lnk_restart`` was added), and there are 19 macro clock pins. The DRAM
 ceiling is one random read per three cycles, and the macro read paths take
 about 240 ps with the 10% derate. The clock uncertainties and port budgets in
 the limits match the targets.
+
+4 Mutant survivors
+==================
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control
+logic. The survivors of the draw are listed below with the test that answers
+each, or the reason why no test can see it. A survivor is equivalent when the
+state that it changes is never read, for any input at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 40 24
+
+   * - Mutant
+     - Change
+     - Test, or why it is equivalent
+     - Result
+   * - 104, control
+     - Stage 9 of the DFI write-data line holds its write-buffer slot instead
+       of shifting it on.
+     - Stage 9 carries a live slot only at a write latency of 11 or more, and
+       the one run at 11 wrote one beat at a time, all in slot 0. The
+       write_collide run now programs the longest write latency (31), so
+       every slot passes every stage while other beats hold other slots, and
+       it fails unless 8 or more beats are held at once.
+     - Caught by write_collide (wrong data at the DRAM model).
+   * - 4, all
+     - Bit 4 of the write-buffer slot that frame check gives a read command
+       (16 in place of 0).
+     - Equivalent. The field is kept in the ingress queue and in admission,
+       but only a write's request-table index and a WRA's DFI data use it. A
+       read's index and scheduler entry take the ROB slot.
+     - Survives, equivalent.
+   * - 14, all
+     - Bit 5 of the ROB slot that admission stores for a write (32 in place
+       of 0).
+     - Equivalent. The scheduler keeps the write-buffer slot for a write, and
+       the request table's one reader, the ROB's tag fetch, reads only read
+       entries (indexes below 128, writes sit at 128 to 191).
+     - Survives, equivalent.
+   * - 9, all
+     - The ROB's low-half ready bit is also set by the high-half write.
+     - Equivalent. The DFI interface labels the halves with its own toggle,
+       which starts at the low half and is reset with the ROB, and it pops a
+       read's slot only after the high half. The low bit of the slot is
+       therefore already set at every high-half write, and it is cleared only
+       by the drain after the high bit. A bench assertion of that held over
+       7,554 high-half writes in the twelve runs; it was run on a copy and is
+       not in the bench, because sign-off's mutant runs compile the bench
+       against a flat netlist in which no inner name survives.
+     - Survives, equivalent.
+   * - 18, all
+     - The read enable of the lane 1 high register file is stuck at 1.
+     - Equivalent. The file's output is used only in the cycle after a
+       high-half read of the drain, and in that cycle both versions hold the
+       same word. The extra reads reach no output.
+     - Survives, equivalent.

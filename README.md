@@ -50,7 +50,7 @@ are estimates.
 | Function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | all twelve runs pass on RTL and both netlists; 99.3% lines, 97.9% branches; mutants 86.7% and 95% | run 04, `signoff` |
 | Equivalence | final netlist equal to the synthesized one, and matching the RTL | `equiv` passes; `rtl` open on run 04 (unpaired arrays), passes on the run 05 global-route netlist | runs 04 and 05 |
 
-The mutant check leaves four survivors in its general draw and one in control logic that no test at the ports can reach: a constant bit in the write-buffer slot field of read commands and in the ROB slot stored for writes (fields that nothing reads for that kind of request), a ROB register-file read enable stuck at 1 (extra reads that no output uses), and the ROB's low-half ready bit also set by the high-half write (the DFI always returns the low half first). The control survivor is in the write-data slot pipeline at a write latency no run uses.
+The mutant check leaves four survivors in its general draw, each an equivalent mutant that changes no state ever read (Vendace-MRL Design Review, section 4): a constant bit in the write-buffer slot of read commands and in the ROB slot stored for writes (fields that nothing reads for that kind of request), the ROB's low-half ready bit also set by the high-half write (already set at every such write, since the DFI interface labels the halves itself and releases a slot only after its high half), and a ROB register-file read enable stuck at 1 (extra reads that no output uses). The control-draw survivor, in the write-data slot line, is now caught by the write_collide run at the longest write latency.
 
 ## Use
 
