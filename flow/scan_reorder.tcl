@@ -12,9 +12,12 @@
 set block [ord::get_db_block]
 
 # Next scan flop or scan output after a net, through buffers and inverters
+#
+# Repair may string a dozen wire buffers between a chain's last flop and its
+# scan output (chain 11 of run 06 had more than six), so the search goes deep.
 proc next_scan_stage {net} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
         set later {}
         foreach current $frontier {
             foreach bterm [$current getBTerms] {

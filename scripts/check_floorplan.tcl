@@ -371,7 +371,7 @@ proc clock_root {net} {
 # inverters only
 proc next_in_chain {net} {
     set frontier [list $net]
-    for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
         set later {}
         foreach current $frontier {
             foreach bterm [$current getBTerms] {

@@ -128,7 +128,7 @@ proc behind_clock_gate {pin_name} {
         if {$port eq "NULL"} { return 0 }
         set net [$port getNet]
     }
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }

@@ -24,7 +24,7 @@ write_verilog $::env(SCAN_NETLIST)
 # inverters. Returns the kind, the object and the inverters passed.
 proc next_in_chain {net} {
     set frontier [list [list $net 0]]
-    for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
         set later {}
         foreach entry $frontier {
             lassign $entry current inverted
