@@ -12,6 +12,7 @@ set skew_limit      80.0
 set slew_limit      60.0
 set judged_clocks   {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 set sram_pin_count  19
+set derate          0.05
 
 # OpenSTA gives one figure per pin over all corners, so each corner is read
 # in a session of its own. The script runs itself once per corner with
@@ -35,12 +36,16 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     # Design and parasitics
     # --------------------------------------------------------------------------
 
+    # The platform's own library versions, as the flow and sign-off read
+    # them. The FF corner has a later SIMPLE library beside them.
     set tag [dict get {slow SS typical TT fast FF} $corner]
     set platform $::env(FLOW_HOME)/platforms/asap7
-    set libraries [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${tag}_nldm_2*.lib*]
-    if {[llength $libraries] == 0} { give_up "no $tag Liberty files under $platform" }
-    foreach lib $libraries {
-        read_liberty $lib
+    foreach vt {R L SL} {
+        foreach {family version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+            set lib [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${tag}_nldm_${version}.lib*]
+            if {[llength $lib] != 1} { give_up "no $family ${vt}VT $tag Liberty file under $platform" }
+            read_liberty $lib
+        }
     }
     foreach macro {fakeregfile_128x64 fakeram7_64x256 fakeram_256x64} {
         read_liberty $platform/lib/NLDM/$macro.lib
@@ -59,10 +64,14 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     # leaves the nets of ideal clocks without wires.
     set_propagated_clock [all_clocks]
 
+    # Sign-off extracts each corner into a file of its own, so the slow file
+    # named in CHECK_SPEF stands for its siblings at the other corners.
     if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-        if {![file exists $::env(CHECK_SPEF)]} { give_up "SPEF $::env(CHECK_SPEF) not found" }
-        read_spef $::env(CHECK_SPEF)
-        set parasitics "SPEF $::env(CHECK_SPEF)"
+        set spef $::env(CHECK_SPEF)
+        if {[file tail $spef] eq "SS.spef"} { set spef [file join [file dirname $spef] $tag.spef] }
+        if {![file exists $spef]} { give_up "SPEF $spef not found" }
+        read_spef $spef
+        set parasitics "SPEF $spef"
     } else {
         source $platform/setRC.tcl
         estimate_parasitics -placement
@@ -88,49 +97,89 @@ if {[info exists ::env(CLOCK_CORNER)]} {
         return [expr {[get_property $master name] in {fakeregfile_128x64 fakeram7_64x256 fakeram_256x64}}]
     }
 
-    # Insertion and skew are figures of the tree itself, so the OCV derates
-    # of the constraints are taken out.
-    set_timing_derate -early 1.0
-    set_timing_derate -late  1.0
-
     # --------------------------------------------------------------------------
     # Arrivals
     # --------------------------------------------------------------------------
 
     # Insertion counts from the clock edge at the port, on the edge that each
     # register takes, so the falling-edge slice flops count from the fall.
-    set handle [open $result.partial w]
-    puts $handle [list parasitics $parasitics]
-    # The waveform comes in seconds and the arrivals in ps.
-    foreach clock $clocks {
+    # Each register gives its late and its early arrival.
+    proc edges {clock} {
         set clock_object [get_clocks $clock]
+        # The waveform comes in seconds and the arrivals in ps.
         set scale [expr {[get_property $clock_object period] / [$clock_object period]}]
-        lassign [lmap edge [$clock_object waveform] { expr {$edge * $scale} }] rise fall
-        dict set rise_edges $clock $rise
-        set latencies {}
+        return [lmap edge [$clock_object waveform] { expr {$edge * $scale} }]
+    }
+
+    proc register_arrivals {clock} {
+        lassign [edges $clock] rise fall
+        set arrivals {}
         foreach {edge flag origin} [list rise -rise_clock $rise fall -fall_clock $fall] {
             foreach pin [all_registers $flag $clock -edge_triggered -clock_pins] {
                 if {[is_sram [get_cells -of_objects $pin]]} continue
-                lappend latencies [expr {[get_property $pin arrival_max_$edge] - $origin}]
+                lappend arrivals [list [expr {[get_property $pin arrival_max_$edge] - $origin}] \
+                    [expr {[get_property $pin arrival_min_$edge] - $origin}]]
             }
         }
-        if {[llength $latencies] == 0} { give_up "no registers on $clock" }
-        set total 0.0
-        foreach latency $latencies { set total [expr {$total + $latency}] }
-        puts $handle [list clock $clock [llength $latencies] \
-            [tcl::mathfunc::max {*}$latencies] [expr {$total / [llength $latencies]}] \
-            [tcl::mathfunc::min {*}$latencies]]
+        if {[llength $arrivals] == 0} { give_up "no registers on $clock" }
+        return $arrivals
     }
 
-    # SRAM clock pins, all on core_clk
-    set origin [dict get $rise_edges core_clk]
-    foreach cell [get_cells -quiet *] {
-        if {![is_sram $cell]} continue
-        foreach pin [get_pins -of_objects $cell] {
-            if {![regexp {^[rw]?clk$} [get_property $pin lib_pin_name]]} continue
-            puts $handle [list sram [string map {"\\" ""} [get_full_name $pin]] \
-                [expr {[get_property $pin arrival_max_rise] - $origin}] [get_property $pin slew_max]]
+    # SRAM clock pins, all on core_clk, with the late and early arrival and
+    # the slew
+    proc sram_arrivals {} {
+        set origin [lindex [edges core_clk] 0]
+        set arrivals {}
+        foreach cell [get_cells -quiet *] {
+            if {![is_sram $cell]} continue
+            foreach pin [get_pins -of_objects $cell] {
+                if {![regexp {^[rw]?clk$} [get_property $pin lib_pin_name]]} continue
+                dict set arrivals [string map {"\\" ""} [get_full_name $pin]] \
+                    [list [expr {[get_property $pin arrival_max_rise] - $origin}] \
+                          [expr {[get_property $pin arrival_min_rise] - $origin}] \
+                          [get_property $pin slew_max]]
+            }
         }
+        return $arrivals
+    }
+
+    proc summary {arrivals} {
+        set late  [lmap pair $arrivals { lindex $pair 0 }]
+        set early [lmap pair $arrivals { lindex $pair 1 }]
+        set total 0.0
+        foreach arrival $late { set total [expr {$total + $arrival}] }
+        return [list [tcl::mathfunc::max {*}$late] [expr {$total / [llength $late]}] \
+            [tcl::mathfunc::min {*}$late] [tcl::mathfunc::min {*}$early]]
+    }
+
+    # OCV figures carry the 5% early and late derates on cells and nets that
+    # sign-off times with. They are set here as well as in the constraints,
+    # so that the figures do not depend on how the SDC states them.
+    set_timing_derate -early [expr {1.0 - $derate}] -cell_delay
+    set_timing_derate -late  [expr {1.0 + $derate}] -cell_delay
+    set_timing_derate -early [expr {1.0 - $derate}] -net_delay
+    set_timing_derate -late  [expr {1.0 + $derate}] -net_delay
+    foreach clock $clocks {
+        dict set derated $clock [summary [register_arrivals $clock]]
+    }
+    set derated_srams [sram_arrivals]
+
+    # Without derates, as the tree was built
+    set_timing_derate -early 1.0
+    set_timing_derate -late  1.0
+    set handle [open $result.partial w]
+    puts $handle [list parasitics $parasitics]
+    foreach clock $clocks {
+        set arrivals [register_arrivals $clock]
+        lassign [summary $arrivals] maximum mean minimum
+        lassign [dict get $derated $clock] late_maximum - - early_minimum
+        puts $handle [list clock $clock [llength $arrivals] $maximum $mean $minimum \
+            $late_maximum $early_minimum]
+    }
+    dict for {pin figures} [sram_arrivals] {
+        lassign $figures arrival - slew
+        lassign [dict get $derated_srams $pin] late early
+        puts $handle [list sram $pin $arrival $slew $late $early]
     }
     close $handle
     file rename -force $result.partial $result
@@ -175,17 +224,20 @@ if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
     fail "no database to read (CHECK_ODB)"
     finish
 }
-note "database $::env(CHECK_ODB), functional mode, no OCV derate"
+note "database $::env(CHECK_ODB), functional mode"
+note [format "OCV: %.0f%% early and late derates on cells and nets, judged at the slow and fast corners" \
+    [expr {100 * $derate}]]
 
 # ------------------------------------------------------------------------------
 # Corner sessions
 # ------------------------------------------------------------------------------
 
+set threads [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 4}]
 file mkdir $work_dir
 set results {}
 foreach corner {slow typical fast} {
     set ::env(CLOCK_CORNER) $corner
-    set status [catch { exec openroad -no_init -threads 4 -exit [info script] >& $work_dir/$corner.log } message]
+    set status [catch { exec openroad -no_init -threads $threads -exit [info script] >& $work_dir/$corner.log } message]
     unset ::env(CLOCK_CORNER)
     if {$status != 0 || ![file exists $work_dir/$corner.txt]} {
         set reason "see $work_dir/$corner.log"
@@ -205,29 +257,44 @@ if {[dict size $results] != 3} {
 # Insertion and skew per clock
 # ------------------------------------------------------------------------------
 
-note "parasitics [lindex [lindex [dict get $results slow] 0] 1]"
+# With OCV, insertion is the latest late-derated arrival, and skew runs from
+# the earliest early-derated arrival to it. No credit is taken for the part
+# of the tree that two registers share, so the skew bounds that of any pair.
+foreach corner {slow typical fast} {
+    note "$corner parasitics [lindex [lsearch -inline -index 0 [dict get $results $corner] parasitics] 1]"
+}
 note ""
-note [format "%-8s %-9s %9s %9s %9s %9s %9s  %s" Corner Clock Registers "Max ps" "Mean ps" "Min ps" "Skew ps" Result]
+note [string trimright [format "%-8s %-9s %9s  %-35s  %s" "" "" "" "Without OCV (ps)" "With OCV (ps)"]]
+note [format "%-8s %-9s %9s  %8s %8s %8s %8s  %8s %8s %8s  %s" Corner Clock Registers \
+    Maximum Mean Minimum Skew Late Early Skew Result]
 foreach corner {slow typical fast} {
     foreach line [dict get $results $corner] {
         if {[lindex $line 0] ne "clock"} continue
-        lassign $line - clock count maximum mean minimum
-        set skew [expr {$maximum - $minimum}]
+        lassign $line - clock count maximum mean minimum late_maximum early_minimum
+        set skew     [expr {$maximum - $minimum}]
+        set ocv_skew [expr {$late_maximum - $early_minimum}]
         dict set means $corner $clock $mean
         dict set spans $corner $clock [list $minimum $maximum]
+        dict set ocv_spans $corner $clock [list $early_minimum $late_maximum]
         set result "reported"
+        if {$late_maximum <= $maximum || $early_minimum >= $minimum} {
+            set result "FAIL"
+            fail [format "%s %s: the derates did not move the arrivals (%.1f to %.1f ps late)" \
+                $corner $clock $maximum $late_maximum]
+        }
         if {$corner ne "typical" && $clock in $judged_clocks} {
-            set result "pass"
-            if {$maximum > $insertion_limit} {
+            if {$result ne "FAIL"} { set result "pass" }
+            if {$late_maximum > $insertion_limit} {
                 set result "FAIL"
-                fail [format "%s %s insertion %.1f ps, limit %.0f" $corner $clock $maximum $insertion_limit]
+                fail [format "%s %s insertion %.1f ps with OCV, limit %.0f" $corner $clock $late_maximum $insertion_limit]
             }
-            if {$skew > $skew_limit} {
+            if {$ocv_skew > $skew_limit} {
                 set result "FAIL"
-                fail [format "%s %s skew %.1f ps, limit %.0f" $corner $clock $skew $skew_limit]
+                fail [format "%s %s skew %.1f ps with OCV, limit %.0f" $corner $clock $ocv_skew $skew_limit]
             }
         }
-        note [format "%-8s %-9s %9d %9.1f %9.1f %9.1f %9.1f  %s" $corner $clock $count $maximum $mean $minimum $skew $result]
+        note [format "%-8s %-9s %9d  %8.1f %8.1f %8.1f %8.1f  %8.1f %8.1f %8.1f  %s" $corner $clock $count \
+            $maximum $mean $minimum $skew $late_maximum $early_minimum $ocv_skew $result]
     }
 }
 foreach corner {slow typical fast} {
@@ -242,23 +309,24 @@ foreach corner {slow typical fast} {
 
 # Each SRAM clock pin is a sink of its own. Its arrival is judged with the
 # core registers, so that the registers and the SRAMs together keep the skew
-# limit, and its slew at the typical corner is held to 60 ps.
+# limit, and its slew at the typical corner is held to 60 ps. The per-pin
+# figures are without OCV, and the skew is judged with it.
 note ""
 note [format "%-48s %10s %10s %10s %10s %9s  %s" "SRAM clock pin" "SS ps" "SS-mean" "FF ps" "FF-mean" "TT slew" Result]
 set pins {}
 foreach corner {slow typical fast} {
     foreach line [dict get $results $corner] {
         if {[lindex $line 0] ne "sram"} continue
-        lassign $line - pin arrival slew
-        dict set pins $pin $corner [list $arrival $slew]
+        lassign $line - pin arrival slew late early
+        dict set pins $pin $corner [list $arrival $slew $late $early]
     }
 }
 if {[dict size $pins] != $sram_pin_count} {
     fail "[dict size $pins] SRAM clock pins found, $sram_pin_count expected"
 }
 foreach corner {slow fast} {
-    lassign [dict get $spans $corner core_clk] low high
-    dict set sram_spans $corner [list $low $high]
+    dict set sram_spans $corner [dict get $spans $corner core_clk]
+    dict set sram_ocv_spans $corner [dict get $ocv_spans $corner core_clk]
 }
 foreach pin [lsort [dict keys $pins]] {
     if {[dict size [dict get $pins $pin]] != 3} {
@@ -268,18 +336,28 @@ foreach pin [lsort [dict keys $pins]] {
     set result "pass"
     set fields {}
     foreach corner {slow typical fast} {
-        lassign [dict get $pins $pin $corner] arrival slew
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6 || $slew <= 0.0} {
+        lassign [dict get $pins $pin $corner] arrival slew late early
+        foreach value [list $arrival $late $early] {
+            if {![string is double -strict $value] || abs($value) > 1e6} {
+                set result "FAIL"
+                fail "$pin has no clock arrival at the $corner corner"
+                break
+            }
+        }
+        if {$slew <= 0.0} {
             set result "FAIL"
-            fail "$pin has no clock arrival at the $corner corner"
+            fail "$pin has no clock slew at the $corner corner"
         }
     }
+    if {$result eq "FAIL"} continue
     foreach corner {slow fast} {
-        set arrival [lindex [dict get $pins $pin $corner] 0]
-        set offset  [expr {$arrival - [dict get $means $corner core_clk]}]
+        lassign [dict get $pins $pin $corner] arrival - late early
+        set offset [expr {$arrival - [dict get $means $corner core_clk]}]
         lappend fields $arrival $offset
         lassign [dict get $sram_spans $corner] low high
         dict set sram_spans $corner [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+        lassign [dict get $sram_ocv_spans $corner] low high
+        dict set sram_ocv_spans $corner [list [expr {min($low, $early)}] [expr {max($high, $late)}]]
     }
     set slew [lindex [dict get $pins $pin typical] 1]
     if {$slew > $slew_limit} {
@@ -292,8 +370,11 @@ note ""
 foreach corner {slow fast} {
     lassign [dict get $sram_spans $corner] low high
     set skew [expr {$high - $low}]
-    set message [format "%s core_clk skew with the SRAM clock pins %.1f ps, limit %.0f" $corner $skew $skew_limit]
-    if {$skew > $skew_limit} {
+    lassign [dict get $sram_ocv_spans $corner] low high
+    set ocv_skew [expr {$high - $low}]
+    set message [format "%s core_clk skew with the SRAM clock pins %.1f ps with OCV (%.1f without), limit %.0f" \
+        $corner $ocv_skew $skew $skew_limit]
+    if {$ocv_skew > $skew_limit} {
         fail $message
     } else {
         note "PASS $message"

@@ -37,11 +37,14 @@ proc finish {} {
 }
 
 set report_dir [expr {[info exists ::env(REPORT_DIR)] ? $::env(REPORT_DIR) : "build/reports"}]
+file delete -force $report_dir/crossings.rst
 
 # Limits, ps
 set gray_limit   500.0
+set level_limit  1000.0
 set spread_limit 100.0
 set slack_share  0.70
+set derate       0.05
 
 # ------------------------------------------------------------------------------
 # Design, slow corner
@@ -52,13 +55,15 @@ if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
     finish
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
-set libraries [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_2*.lib*]
-if {[llength $libraries] == 0} {
-    fail "no SS Liberty files under $platform"
-    finish
-}
-foreach lib $libraries {
-    read_liberty $lib
+foreach vt {R L SL} {
+    foreach {family version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        set lib [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_SS_nldm_${version}.lib*]
+        if {[llength $lib] != 1} {
+            fail "no $family ${vt}VT SS Liberty file under $platform"
+            finish
+        }
+        read_liberty $lib
+    }
 }
 foreach macro {fakeregfile_128x64 fakeram7_64x256 fakeram_256x64} {
     read_liberty $platform/lib/NLDM/$macro.lib
@@ -79,11 +84,16 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
         finish
     }
     read_spef $::env(CHECK_SPEF)
+    set parasitics "the extracted parasitics of [file tail $::env(CHECK_SPEF)]"
     note "parasitics from $::env(CHECK_SPEF)"
 } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
+    set parasitics "parasitics estimated from placement"
     note "parasitics estimated from placement"
+}
+if {[info exists ::env(CROSSING_PARASITICS)] && $::env(CROSSING_PARASITICS) ne ""} {
+    set parasitics $::env(CROSSING_PARASITICS)
 }
 
 # Before the tree a clock port drives its registers directly, and propagated
@@ -111,6 +121,15 @@ if {$tree_built} {
 } else {
     note "no clock tree in the database, clocks ideal"
 }
+
+# The 5% early and late derates that sign-off times with, set here as well
+# as in the constraints so that the figures do not depend on how the SDC
+# states them
+set_timing_derate -early [expr {1.0 - $derate}] -cell_delay
+set_timing_derate -late  [expr {1.0 + $derate}] -cell_delay
+set_timing_derate -early [expr {1.0 - $derate}] -net_delay
+set_timing_derate -late  [expr {1.0 + $derate}] -net_delay
+note [format "OCV: %.0f%% early and late derates on cells and nets" [expr {100 * $derate}]]
 
 # ------------------------------------------------------------------------------
 # Netlist helpers
@@ -143,6 +162,25 @@ proc is_register {cell} {
     return [regexp {^(DFF|SDF)} [master_of $cell]]
 }
 
+# Registers are matched on their plain names, so that a bit index in the
+# pattern is written as \[0\].
+set registers {}
+foreach cell [all_registers -cells] {
+    lappend registers [plain [get_full_name $cell]] $cell
+}
+set falling {}
+foreach cell [all_registers -fall_clock [all_clocks] -edge_triggered -cells] {
+    dict set falling [plain [get_full_name $cell]] 1
+}
+
+proc registers_named {pattern} {
+    set cells {}
+    foreach {name cell} $::registers {
+        if {[string match $pattern $name]} { lappend cells $cell }
+    }
+    return $cells
+}
+
 # The second stage is named after the synchronizer output, so it is found by
 # connection: the register whose D pin the first stage drives, directly or
 # through buffers and inverters.
@@ -169,200 +207,374 @@ proc second_stage_of {first} {
     return ""
 }
 
+# A later query of a pin's arrival can free the paths that were found, so
+# the worst path is read at once into its startpoint, launching clock, end
+# arrival and slack.
 proc worst_path {args} {
     set ends [find_timing_paths -path_delay max {*}$args]
     if {[llength $ends] == 0} { return "" }
-    return [lindex $ends 0]
+    set end [lindex $ends 0]
+    set clock [get_property $end startpoint_clock]
+    return [list [get_property $end startpoint] [expr {$clock in {"" NULL} ? "" : [get_full_name $clock]}] \
+        [get_property [lindex [get_property $end points] end] arrival] [get_property $end slack]]
+}
+
+# Delay of a path as its SDC bound counts it, from the launching register's
+# clock pin, or from the port, to the end, with the late derate
+proc path_delay {path} {
+    lassign $path start - arrival
+    if {[$start is_top_level_port]} {
+        return $arrival
+    }
+    set cell [get_cells -of_objects $start]
+    set edge [expr {[dict exists $::falling [plain [get_full_name $cell]]] ? "fall" : "rise"}]
+    return [expr {$arrival - [get_property [clock_pin_of $cell] arrival_max_$edge]}]
+}
+
+# The clock tree drivers from the root down to a clock pin
+proc clock_drivers {pin} {
+    set drivers {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set drivers [linsert $drivers 0 $driver]
+        set inputs {}
+        foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+            if {[get_property $input lib_pin_name] in {A CLK}} { lappend inputs $input }
+        }
+        if {[llength $inputs] != 1} break
+        set pin [lindex $inputs 0]
+    }
+    return $drivers
+}
+
+# Two clock pins share the tree down to their last common driver, and that
+# part cannot be late for one and early for the other. The difference of its
+# late and early arrival is therefore credited back.
+proc shared_credit {first second} {
+    set credit 0.0
+    foreach a [clock_drivers $first] b [clock_drivers $second] {
+        if {$a eq "" || $b eq "" || [get_full_name $a] ne [get_full_name $b]} break
+        set credit [expr {[get_property $a arrival_max_rise] - [get_property $a arrival_min_rise]}]
+    }
+    return $credit
 }
 
 # ------------------------------------------------------------------------------
-# Gray write pointers
+# Crossings
 # ------------------------------------------------------------------------------
 
-# Delay is from the launching clock pin to the D pin, as the SDC bound counts
-# it. Spread compares the bits as the capturing flops see them, so each bit's
-# arrival also carries its launch and capture clock latency.
-set gray_rows {}
-set spreads   {}
-foreach slice {0 1 2 3} {
-    set arrivals {}
-    foreach cell [get_cells -quiet u_rx_slice${slice}.u_sync_write_pointer.stage1*] {
-        set name [plain [get_full_name $cell]]
-        if {![regexp {stage1\[([0-9]+)\]} $name -> bit]} {
-            fail "cannot read the bit of $name"
-            continue
-        }
-        set data_pin    [pin_of $cell D]
-        set capture_pin [clock_pin_of $cell]
-        set end [worst_path -to $data_pin]
-        if {$end eq "" || $capture_pin eq ""} {
-            fail "no timed path into $name"
-            continue
-        }
-        set points [get_property $end points]
-        set start_pin [get_property [lindex $points 0] pin]
-        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-        set launch_pin [clock_pin_of [get_cells -of_objects $start_pin]]
-        if {$launch_pin eq ""} {
-            fail "the pointer bit into $name does not start at a register"
-            continue
-        }
-        set launch  0.0
-        set capture 0.0
-        if {$tree_built} {
-            set launch  [get_property $launch_pin arrival_max_rise]
-            set capture [get_property $capture_pin arrival_max_rise]
-        }
-        set arrival [expr {$launch + $delay - $capture}]
-        dict set arrivals $bit $arrival
-        lappend gray_rows [list $slice $bit [plain [get_full_name [get_cells -of_objects $start_pin]]] \
-            $delay $launch $capture $arrival]
-        if {$delay >= $gray_limit} {
-            fail [format "slice %d bit %d takes %.1f ps, limit %.0f" $slice $bit $delay $gray_limit]
-        }
-    }
-    if {[dict size $arrivals] != 4} {
-        fail "slice $slice: [dict size $arrivals] of 4 pointer bits measured"
+# Synchronized crossings: name, scheme, first stages, their number, and the
+# port for a reset synchronizer. The ring synchronizers carry the handshake
+# level in bit 0 and the reset indication in bit 1.
+set synchronized {}
+foreach k {0 1 2 3} {
+    lappend synchronized \
+        [list "slice $k write pointer"     "Gray pointer, two flops" "u_rx_slice$k.u_sync_write_pointer.stage1*" 4 ""] \
+        [list "slice $k write reset level" "level, two flops"        "u_rx_slice$k.u_sync_write_reset.stage1*"   1 ""] \
+        [list "slice $k read reset level"  "level, two flops"        "u_rx_slice$k.u_sync_read_reset.stage1*"    1 ""]
+}
+lappend synchronized \
+    [list "register request"      "handshake request, two flops"     {u_sync_ring_to_core.stage1\[0\]*} 1 ""] \
+    [list "ring reset indication" "level, two flops"                 {u_sync_ring_to_core.stage1\[1\]*} 1 ""] \
+    [list "register acknowledge"  "handshake acknowledge, two flops" {u_sync_core_to_ring.stage1\[0\]*} 1 ""] \
+    [list "core reset indication" "level, two flops"                 {u_sync_core_to_ring.stage1\[1\]*} 1 ""]
+foreach {port domain} {core_rst_n core rx_rst_n0 rx0 rx_rst_n1 rx1 rx_rst_n2 rx2 rx_rst_n3 rx3 ring_rst_n ring} {
+    lappend synchronized [list "$port port" "reset synchronizer" "u_reset_sync_$domain.release_stage1*" 1 $port]
+}
+
+# Data read only under a synchronized pointer or level: name, scheme,
+# source registers and capturing clock
+set qualified {}
+foreach k {0 1 2 3} {
+    lappend qualified [list "slice $k buffer entries" "read after its pointer step" "u_rx_slice$k.g_entry*.entry*" core_clk]
+}
+lappend qualified \
+    [list "register request fields" "held while the request is 1"     "u_ring_node.req_*" core_clk] \
+    [list "acknowledge fields"      "held while the acknowledge is 1" "u_registers.ack_*" ring_clk]
+
+# ------------------------------------------------------------------------------
+# Synchronized crossings
+# ------------------------------------------------------------------------------
+
+# Spread compares the bits of a Gray pointer as their first flops see them,
+# so each bit's arrival is taken against its capturing clock pin. It is the
+# largest late arrival of one bit less the early arrival of another, less the
+# credit for the clock tree that the two share on each side.
+set rows      {}
+set bit_rows  {}
+set measured  1
+foreach crossing $synchronized {
+    lassign $crossing name scheme pattern expected port
+    set firsts [registers_named $pattern]
+    if {[llength $firsts] != $expected} {
+        fail "$name: [llength $firsts] first stages match $pattern, $expected expected"
+        set measured 0
         continue
     }
-    set values [dict values $arrivals]
-    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    dict set spreads $slice $spread
-    if {$spread > $spread_limit} {
-        fail [format "slice %d pointer spread %.1f ps, limit %.0f" $slice $spread $spread_limit]
-    }
-}
-
-# ------------------------------------------------------------------------------
-# Synchronizer slack
-# ------------------------------------------------------------------------------
-
-# Each family is listed with the number of first stages it must have.
-set families {
-    "Gray write pointer"       u_rx_slice*.u_sync_write_pointer.stage1*  16
-    "write reset level"        u_rx_slice*.u_sync_write_reset.stage1*     4
-    "read reset level"         u_rx_slice*.u_sync_read_reset.stage1*      4
-    "ring request, ring reset" u_sync_ring_to_core.stage1*                2
-    "acknowledge, core reset"  u_sync_core_to_ring.stage1*                2
-    "reset synchronizer"       u_reset_sync_*.release_stage1*             6
-}
-
-set sync_rows {}
-foreach {family pattern expected} $families {
-    set firsts {}
-    foreach cell [get_cells -quiet $pattern] {
-        if {[is_register $cell]} { lappend firsts $cell }
-    }
-    if {[llength $firsts] != $expected} {
-        fail "$family: [llength $firsts] first stages match $pattern, $expected expected"
-    }
+    set sources   {}
+    set captures  {}
+    set arrival   0.0
+    set slack     ""
+    set required  ""
+    set bits      {}
     foreach first $firsts {
-        set name   [plain [get_full_name $first]]
+        set first_name [plain [get_full_name $first]]
+
+        # Into the first stage
+        if {$port ne ""} {
+            set path [worst_path -from [get_ports $port] -to $first]
+        } else {
+            set path [worst_path -to [pin_of $first D]]
+        }
+        set capture_pin [clock_pin_of $first]
+        if {$path eq "" || $capture_pin eq ""} {
+            fail "$name: no timed path into $first_name"
+            set measured 0
+            continue
+        }
+        set delay [path_delay $path]
+        set arrival [expr {max($arrival, $delay)}]
+        set start [lindex $path 0]
+        lappend sources [expr {$port ne "" ? $port : [lindex $path 1]}]
+        set clocks [get_property $capture_pin clocks]
+        if {[llength $clocks] != 1} {
+            fail "$name: $first_name has [llength $clocks] clocks"
+            set measured 0
+            continue
+        }
+        lappend captures [get_full_name $clocks]
+
+        # Bit arrival at its first flop, late and early
+        if {$port eq ""} {
+            set data_pin [pin_of $first D]
+            set launch_pin [clock_pin_of [get_cells -of_objects $start]]
+            set late  [expr {max([get_property $data_pin arrival_max_rise], [get_property $data_pin arrival_max_fall]) \
+                             - [get_property $capture_pin arrival_min_rise]}]
+            set early [expr {min([get_property $data_pin arrival_min_rise], [get_property $data_pin arrival_min_fall]) \
+                             - [get_property $capture_pin arrival_max_rise]}]
+            lappend bits [list $first_name [plain [get_full_name [get_cells -of_objects $start]]] \
+                $delay $late $early $launch_pin $capture_pin]
+        }
+
+        # First to second stage
         set second [second_stage_of $first]
         if {$second eq ""} {
-            fail "$name: no second stage found"
+            fail "$first_name: no second stage found"
+            set measured 0
             continue
         }
-        set clock_pin [clock_pin_of $second]
-        if {$clock_pin eq "" || [clock_pin_of $first] eq ""} {
-            fail "$name: a stage has no clock pin"
+        set period [get_property [get_property [clock_pin_of $second] clocks] period]
+        set path [worst_path -from $capture_pin -to [pin_of $second D]]
+        if {$path eq ""} {
+            fail "$first_name: no timed path to its second stage"
+            set measured 0
             continue
         }
-        set clocks [get_property $clock_pin clocks]
-        if {[llength $clocks] != 1} {
-            fail "$name: second stage has [llength $clocks] clocks"
-            continue
-        }
-        set period [get_property $clocks period]
-        set end    [worst_path -from [clock_pin_of $first] -to [pin_of $second D]]
-        if {$end eq ""} {
-            fail "$name: no timed path to its second stage"
-            continue
-        }
-        set slack    [get_property $end slack]
+        set stage_slack [lindex $path 3]
+        if {$slack eq "" || $stage_slack < $slack} { set slack $stage_slack }
         set required [expr {$slack_share * $period}]
-        set result   [expr {$slack >= $required ? "pass" : "FAIL"}]
-        lappend sync_rows [list $family $name [plain [get_full_name $second]] \
-            [get_full_name $clocks] $period $slack $required $result]
-        if {$slack < $required} {
-            fail [format "%s: slack %.1f ps, at least %.1f required" $name $slack $required]
+    }
+    if {[llength [lsort -unique $sources]] != 1 || [llength [lsort -unique $captures]] != 1} {
+        fail "$name: bits launched by [lsort -unique $sources] and captured by [lsort -unique $captures]"
+        set measured 0
+        continue
+    }
+
+    # Spread over the bits of a Gray pointer
+    set spread ""
+    set bare_spread ""
+    if {[string match "Gray*" $scheme] && [llength $bits] == $expected} {
+        set spread 0.0
+        set bare_spread 0.0
+        foreach bit $bits {
+            lassign $bit first_name - - late - launch_pin capture_pin
+            lappend bit_rows [list $name {*}[lrange $bit 0 4]]
+            foreach other $bits {
+                lassign $other other_name - - - early other_launch other_capture
+                if {$other_name eq $first_name} continue
+                set difference [expr {$late - $early}]
+                set credit [expr {[shared_credit $launch_pin $other_launch] + [shared_credit $capture_pin $other_capture]}]
+                set bare_spread [expr {max($bare_spread, $difference)}]
+                set spread [expr {max($spread, $difference - $credit)}]
+            }
         }
     }
+
+    set limit [expr {[string match "Gray*" $scheme] ? $gray_limit : $level_limit}]
+    set result "pass"
+    if {$arrival > $limit} {
+        set result "FAIL"
+        fail [format "%s: arrival %.1f ps, limit %.0f" $name $arrival $limit]
+    }
+    if {$spread ne "" && $spread > $spread_limit} {
+        set result "FAIL"
+        fail [format "%s: spread %.1f ps, limit %.0f" $name $spread $spread_limit]
+    }
+    if {$slack eq "" || $slack < $required} {
+        set result "FAIL"
+        fail [format "%s: first-to-second stage slack %s ps, at least %.1f required" $name $slack $required]
+    }
+    lappend rows [list $name [lindex $sources 0] [lindex $captures 0] $scheme [llength $firsts] \
+        $arrival $spread $bare_spread $slack $required $result]
+}
+
+# ------------------------------------------------------------------------------
+# Qualified data
+# ------------------------------------------------------------------------------
+
+foreach crossing $qualified {
+    lassign $crossing name scheme pattern capture
+    set sources [registers_named $pattern]
+    if {[llength $sources] == 0} {
+        fail "$name: no register matches $pattern"
+        set measured 0
+        continue
+    }
+    set path [worst_path -from $sources -to [get_clocks $capture]]
+    if {$path eq ""} {
+        fail "$name: no timed path to $capture"
+        set measured 0
+        continue
+    }
+    set arrival [path_delay $path]
+    set result "pass"
+    if {$arrival > $level_limit} {
+        set result "FAIL"
+        fail [format "%s: arrival %.1f ps, limit %.0f" $name $arrival $level_limit]
+    }
+    lappend rows [list $name [lindex $path 1] $capture $scheme \
+        [llength $sources] $arrival "" "" "" "" $result]
 }
 
 # ------------------------------------------------------------------------------
 # Text report
 # ------------------------------------------------------------------------------
 
-note ""
-note "Gray write pointers (ps)"
-note [format "%-5s %-3s %-40s %8s %8s %8s %8s" Slice Bit Source Delay Launch Capture Arrival]
-foreach row $gray_rows {
-    lassign $row slice bit source delay launch capture arrival
-    note [format "%-5s %-3s %-40s %8.1f %8.1f %8.1f %8.1f" $slice $bit $source \
-        $delay $launch $capture $arrival]
-}
-note ""
-note [format "%-5s %8s %8s %8s" Slice Worst Spread Result]
-foreach slice [lsort [dict keys $spreads]] {
-    set worst 0.0
-    foreach row $gray_rows {
-        if {[lindex $row 0] == $slice} { set worst [expr {max($worst, [lindex $row 3])}] }
-    }
-    set spread [dict get $spreads $slice]
-    set result [expr {$worst < $gray_limit && $spread <= $spread_limit ? "pass" : "FAIL"}]
-    note [format "%-5s %8.1f %8.1f %8s" $slice $worst $spread $result]
+proc figure {value} {
+    return [expr {$value eq "" ? "n/a" : [format %.1f $value]}]
 }
 
 note ""
-note "Synchronizer first-to-second stage setup slack (ps)"
-note [format "%-26s %-52s %-9s %8s %8s %6s" Crossing "First stage" Clock Slack Required Result]
-foreach row $sync_rows {
-    lassign $row family first second clock period slack required result
-    note [format "%-26s %-52s %-9s %8.1f %8.1f %6s" $family $first $clock $slack $required $result]
+note "Gray pointer bits (ps), arrival at the first flop against its clock pin"
+note [format "%-24s %-52s %-40s %8s %8s %8s" Crossing "First stage" Source Delay Late Early]
+foreach row $bit_rows {
+    lassign $row name first source delay late early
+    note [format "%-24s %-52s %-40s %8.1f %8.1f %8.1f" $name $first $source $delay $late $early]
 }
 note ""
+note "Crossings (ps), SS with OCV"
+note [format "%-26s %-10s %-9s %-34s %5s %8s %8s %8s %8s %8s  %s" Crossing From To Scheme Bits \
+    Arrival Spread Uncredit Slack Required Result]
+foreach row $rows {
+    lassign $row name from to scheme bits arrival spread bare_spread slack required result
+    note [format "%-26s %-10s %-9s %-34s %5d %8s %8s %8s %8s %8s  %s" $name $from $to $scheme $bits \
+        [figure $arrival] [figure $spread] [figure $bare_spread] [figure $slack] [figure $required] $result]
+}
+note ""
+
+if {!$measured || [llength $rows] != [llength $synchronized] + [llength $qualified]} {
+    fail "not every crossing was measured, so no table is written"
+    finish
+}
 
 # ------------------------------------------------------------------------------
 # Hand-off table
 # ------------------------------------------------------------------------------
 
-set rst {}
-lappend rst "Crossing figures" "================" ""
-lappend rst "The figures below were measured at the SS corner in the functional mode on"
-lappend rst "``[file tail $::env(CHECK_ODB)]``. Each Gray pointer bit must arrive within"
-lappend rst "[format %.0f $gray_limit] ps of its launching clock pin, and the bits of one pointer within"
-lappend rst "[format %.0f $spread_limit] ps of each other at their first synchronizer flops."
-lappend rst ""
-lappend rst "=====  ==========  ===========  ======"
-lappend rst "Slice  Worst (ps)  Spread (ps)  Result"
-lappend rst "=====  ==========  ===========  ======"
-foreach slice [lsort [dict keys $spreads]] {
-    set worst 0.0
-    foreach row $gray_rows {
-        if {[lindex $row 0] == $slice} { set worst [expr {max($worst, [lindex $row 3])}] }
-    }
-    set spread [dict get $spreads $slice]
-    set result [expr {$worst < $gray_limit && $spread <= $spread_limit ? "pass" : "fail"}]
-    lappend rst [format "%-5s  %10.1f  %11.1f  %s" $slice $worst $spread $result]
-}
-lappend rst "=====  ==========  ===========  ======" ""
-lappend rst "Every two-flop synchronizer must keep a setup slack from its first to its"
-lappend rst "second flop of at least [format %.0f [expr {100 * $slack_share}]]% of the capturing clock's period, as listed below."
-lappend rst ""
-set rule "==========================  ==========================================================  =========  ==========  =============  ======"
-lappend rst $rule
-lappend rst [format "%-26s  %-58s  %-9s  %-10s  %-13s  %s" Crossing "First stage" Clock "Slack (ps)" "Required (ps)" Result]
-lappend rst $rule
-foreach row $sync_rows {
-    lassign $row family first second clock period slack required result
-    lappend rst [format "%-26s  %-58s  %-9s  %10.1f  %13.1f  %s" $family "``$first``" $clock $slack $required \
-        [string tolower $result]]
-}
-lappend rst $rule
-write_lines $report_dir/crossings.rst [join $rst "\n"]
+set run [expr {[info exists ::env(CROSSING_RUN)] && $::env(CROSSING_RUN) ne "" ? $::env(CROSSING_RUN) : ""}]
+set source [expr {$run ne "" ? "the final database of $run" : "[file tail $::env(CHECK_ODB)]"}]
 
-if {[llength $sync_rows] == 0 || [llength $gray_rows] == 0} {
-    fail "no crossing was measured"
+set header [list Crossing From To Scheme Bits "Arrival (ps)" "Spread (ps)" "Slack (ps)" "Required (ps)" Result]
+set cells [list $header]
+foreach row $rows {
+    lassign $row name from to scheme bits arrival spread - slack required result
+    lappend cells [list $name $from $to $scheme $bits [figure $arrival] [figure $spread] \
+        [figure $slack] [figure $required] [string tolower $result]]
 }
+set widths {}
+foreach column [lindex $cells 0] {
+    lappend widths 0
+}
+foreach row $cells {
+    set column 0
+    foreach cell $row {
+        lset widths $column [expr {max([lindex $widths $column], [string length $cell])}]
+        incr column
+    }
+}
+set rule [join [lmap width $widths { string repeat = $width }] "  "]
+set table [list $rule]
+foreach row $cells {
+    set column 0
+    set fields {}
+    foreach cell $row {
+        set width [lindex $widths $column]
+        if {$column >= 4 && $column <= 8 && $row ne $header} {
+            lappend fields [format %${width}s $cell]
+        } else {
+            lappend fields [format %-${width}s $cell]
+        }
+        incr column
+    }
+    lappend table [string trimright [join $fields "  "]]
+    if {$row eq $header} { lappend table $rule }
+}
+lappend table $rule
+
+proc grouped {value} {
+    regsub -all {(\d)(?=(\d{3})+$)} [format %.0f $value] {\1,} text
+    return $text
+}
+
+set bare_spreads {}
+foreach row $rows {
+    if {[lindex $row 7] ne ""} { lappend bare_spreads [lindex $row 7] }
+}
+
+set rst [list \
+    ".. Generated by scripts/crossing_report.tcl (make crossing-table) on [expr {$run ne "" ? $run : $source}]." \
+    ".. Do not edit." \
+    "" \
+    "==========================" \
+    "Vendace-MRL Crossing Table" \
+    "==========================" \
+    "" \
+    "1 Crossings" \
+    "===========" \
+    "" \
+    "Vendace-MRL has [llength $rows] clock-domain crossings. [llength $synchronized] of them pass two synchronizer" \
+    "flops, and the other [llength $qualified] carry data that is read only after a synchronized pointer" \
+    "or level shows it. The figures were measured in the functional mode at the SS" \
+    "corner with 5% OCV, on $source with $parasitics." \
+    "" \
+    "The crossings and their figures are listed below." \
+    "" \
+    {*}$table \
+    "" \
+    "2 Figures" \
+    "=========" \
+    "" \
+    "Arrival is the latest arrival of a crossing's worst bit at its capturing" \
+    "register, counted from the launching register's clock pin, or from the port for" \
+    "a reset, as the SDC bound counts it. It must be within [grouped $gray_limit] ps on a Gray" \
+    "pointer and within [grouped $level_limit] ps on every other crossing." \
+    "" \
+    "Spread is taken over the bits of a Gray pointer at their first synchronizer" \
+    "flops, each bit against its flop's clock pin. It is the largest late arrival of" \
+    "one bit less the early arrival of another, less the late and early difference" \
+    "of the clock buffers that the two bits share, because a shared buffer cannot be" \
+    "late for one bit and early for the other. It must be within [grouped $spread_limit] ps. Without" \
+    "that credit the spread would be [format %.1f [tcl::mathfunc::min {*}$bare_spreads]] to [format %.1f [tcl::mathfunc::max {*}$bare_spreads]] ps." \
+    "" \
+    "Slack is the setup slack from the first to the second synchronizer flop, the" \
+    "worst over the bits. It must be at least [format %.0f [expr {100 * $slack_share}]]% of the capturing clock's period," \
+    "which is the required figure. Buffer entries and held fields pass no" \
+    "synchronizer, so they have an arrival alone." \
+    ]
+write_lines $report_dir/crossings.rst [join $rst "\n"]
+note "table written to $report_dir/crossings.rst"
+
 finish
