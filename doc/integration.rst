@@ -5,198 +5,372 @@ Vendace-MRL Integration Notes
 1 Block
 =======
 
-Vendace-MRL is the memory request layer of one die-to-die link, and the chiplet
-carries four instances, one per link and DRAM channel. Each instance is a flat
-hard block, ``vendace_mrl``, of about 50,000 cells and 11 SRAM macros in ASAP7,
-with an outline twice as tall as wide of about 121 by 243 um. The outline is
-fixed at RTL freeze. The PHY slices and transmit adapter abut the west edge, the
-channel controller the east edge, and the register ring and scan ports leave
-from the south edge.
+``vendace_mrl`` is the memory request layer of one die-to-die link, a flat hard
+block in ASAP7 with 11 SRAM macros. The chiplet places four of them, one per
+link and DRAM channel. The PHY slices and the transmit adapter abut the west
+edge, the channel controller the east edge, and the register ring and the scan
+ports leave from the south edge.
 
-2 Clocks
-========
+The block is not signed off. The figures in these notes were measured on run 04,
+the first routed database and the first whole sign-off run, unless another run
+is named. Run 04 was built on an earlier and larger outline, and the hand-off
+views of the fixed outline come from the closing ECO's database, so its figures
+replace these when that run is made.
 
-The block takes six clocks, none of them divided. Their sources and the block's
-tree limits are listed below.
+1.1 Outline
+-----------
 
-============  ==================  =========  =====  ==========  ======  =====
-Clock         Source              Frequency  Pin    Insertion   Skew    Duty
-============  ==================  =========  =====  ==========  ======  =====
-core_clk      chiplet PLL         0.9 GHz    east   350 ps max  80 ps
-rx_clk0 to 3  PHY receive slices  0.8 GHz    west   350 ps max  80 ps   45 to 55%
-ring_clk      register ring       250 MHz    south  small
-============  ==================  =========  =====  ==========  ======  =====
+The outline was fixed at RTL freeze and is derived in the Vendace-MRL
+Specification, section 11.2. Its figures are listed below.
 
-core_clk is shared with the channel controller and the transmit adapter. Their
-interface flops must be clocked to arrive at this block's mean core_clk arrival
-at its registers, because the core-clock port budgets count from that arrival.
-The mean insertion measured in run 03 at global route is 305 ps at SS and
-192 ps at FF, and the timing models give the figure of the final layout.
-The rx clocks and ring_clk are asynchronous to the core and to each other. In
-shift all clocks run at 100 MHz.
+==========================  ==============================  ======================
+Item                        Fixed outline                   Run 04
+==========================  ==============================  ======================
+Die, the LEF's SIZE         129.6 by 259.2 um               135.0 by 264.6 um
+Core                        124.2 by 253.8 um               129.6 by 259.2 um
+Margin, every side          2.7 um                          2.7 um
+Rows                        940 rows, 2,300 sites           960 rows, 2,400 sites
+Utilization                 52% (target)                    48.7%
+==========================  ==============================  ======================
 
-3 Resets and start-up
-=====================
-
-3.1 Reset ports
----------------
-
-Each domain has an active-low reset port: ``core_rst_n``, ``rx_rst_n0`` to
-``rx_rst_n3`` and ``ring_rst_n``. A pulse must last at least 64 cycles of the
-domain's clock, with the clock running. Assertion reaches the logic two clock
-edges after the port falls and release four edges after it rises. The ports may
-be asserted and released in any order, and each domain can be reset alone. The
-effect of each reset is given in the Vendace-MRL Specification, section 2.4.
-
-3.2 Start-up sequence
----------------------
-
-After power-up, or after any core reset, the block is brought into service as
-follows:
-
-1. Assert all resets for at least 64 cycles with the clocks running, then
-   release them.
-2. The channel controller initializes the DRAM, with a fixed burst length of 8,
-   and completes its calibration.
-3. The far side sees ``lnk_restart`` at 1, discards its replay buffer, fails its
-   outstanding reads, takes 32 command and 64 write-beat credits and sends
-   restart frames. ``lnk_restart`` falls once deskew has locked and a good
-   restart frame has been checked.
-4. Software writes any non-default DRAM timing over the ring and then writes
-   ``CTRL`` with TIMING_VALID set.
-5. ``lnk_ready`` rises. The far side starts command frames at seq 0, and the
-   scheduler issues a precharge-all at least 1,024 cycles after the core reset
-   was released, waits tRP and starts serving requests.
-
-The block does not refresh the DRAM during a core reset or before it has
-started. A core reset that lasts longer than the DRAM allows without refresh must
-be covered by the channel controller.
-
-A slice reset alone needs no software action. Lock returns by itself and the
-far side replays the lost frames on ``lnk_nak``. A ring reset alone needs none
-either, but the ring master must release it between packets and read back a
-register whose access was cut off.
-
-4 Port timing
-=============
-
-The port budgets in func are listed below. Core-clock budgets count from the
-mean clock arrival at the block's registers and slice budgets from ``rx_clkK``
-at the pin. Inputs are driven by BUFx2_ASAP7_75t_R, clock inputs by
-BUFx4_ASAP7_75t_R, and each output drives 5 fF.
-
-=======  ===============================================  ==========  ===================================
-Edge     Ports                                            Clock       Budget
-=======  ===============================================  ==========  ===================================
-West     ``rx_dataK``, ``rx_validK``, ``rx_markerK``       rx_clkK     valid 60 to 450 ps after rx_clkK
-West     ``rsp_*``, ``lnk_*``                              core_clk    400 ps output delay
-East     ``dfi_*`` outputs                                 core_clk    400 ps output delay
-East     ``dfi_rddata``, ``dfi_rddata_valid``              core_clk    445 ps input delay
-South    ``ring_in_*``, ``ring_out_*``                     ring_clk    2.0 ns input and output delay
-South    ``scan_in``, ``scan_out``                         chain's     4.0 ns each way in shift
-=======  ===============================================  ==========  ===================================
-
-All outputs are driven from registers and all core-clock inputs are
-registered at once. The slice inputs are captured on the falling edge of
-``rx_clkK``. ``scan_en``, ``test_mode`` and the reset ports are static in both
-modes or asynchronous and carry no budget.
-
-5 Hand-off views
+2 Hand-off views
 ================
 
-The block's Makefile builds the views below from a clean checkout.
+``make views`` writes the views below into ``build/views`` from the closing
+ECO's final database, with sign-off's own extraction of that database. Each
+view is then read once by the tool that uses it, and the target fails on an
+error or on a figure that differs from the block's. ASAP7 has one set of
+extraction rules, so the two SPEF files are equal.
 
-=========================  ================================================
-View                       Contents
-=========================  ================================================
-GDS                        layout, with the fakeregfile as a black box
-LEF                        abstract with pins, obstructions and M9 supply pins
-Liberty, SS and FF         timing models of the block in func
-Netlist                    routed netlist with scan chains
-SPEF                       extracted parasitics of the routed block
-SDC, func and shift        constraints of the two modes
-Crossing table             Gray spread and synchronizer slack per crossing
-=========================  ================================================
+===============================  ===================================================  =========
+File                             Contents                                             Read with
+===============================  ===================================================  =========
+``vendace_mrl.gds``              layout, cells merged, SRAMs as empty cells           KLayout
+``vendace_mrl.lef``              abstract with pins, obstructions and M9 supply pins  OpenROAD
+``vendace_mrl_MODE_CORNER.lib``  timing model of func or shift at SS or FF            OpenROAD
+``vendace_mrl.v``                final netlist with the scan chains                   OpenROAD
+``vendace_mrl_CORNER.spef``      extracted parasitics at SS or FF                     OpenROAD
+``vendace_mrl_MODE_CORNER.sdc``  constraints of func or shift as applied at SS or FF  OpenROAD
+===============================  ===================================================  =========
 
-The fakeregfile_128x64 macro has no GDS, so the block's GDS carries it as a
-cell reference that the chip must resolve or keep as a black box. Figures that
-rest on the typical-only macro views are estimates.
+The kit ships no layout for any of the three SRAM masters
+(``fakeregfile_128x64``, ``fakeram7_64x256`` and ``fakeram_256x64``), so the
+GDS holds each as an empty cell at its placements, and the chip must put in the
+layout of the real macro. The per-crossing table of Gray spread and synchronizer
+slack is the Crossing Figures document, which ``make crossing-table`` writes
+from the same database, and run 04's stands with the run 04 record.
+
+2.1 Abstract
+------------
+
+The abstract's SIZE is the die, read from the database. Signal pins stand on the
+layer and at the place where the flow put them. Every routing layer from M1 to
+M8 is obstructed over the whole block, because the block routes signals on M2 to
+M7 and its grid fills M8. M9 carries only the supply pins, the straps of the
+top grid, so that the bumps can land on them anywhere along a strap.
+
+2.2 Timing models
+-----------------
+
+Each model is written in an OpenROAD session of its own, from the block's
+extracted parasitics and its constraints view of that mode and corner. It holds
+setup and hold arcs at the inputs, clock-to-output arcs at the outputs, on the
+port's own clock, and the clock insertion of each clock port. The constraints'
+driving cells are left out, so that no arc counts a driver that the chip
+replaces with its own. OpenROAD sets the derates aside while it writes a model,
+so the arcs carry no OCV, and the chip's own derates apply to them. A port whose
+paths start or end at an SRAM pin would rest on the SRAMs' typical-only views
+and is marked as an estimate in the model. In run 04 no port's paths do, since
+every port is registered.
+
+2.3 Constraints
+---------------
+
+Each constraints view is the mode's SDC as sign-off applies it to the routed
+block, written back by OpenROAD and read without the sign-off helper. Port
+budgets that count from the registers' mean clock arrival carry that arrival as
+a number, taken at the register nearest the mean, late for max and early for
+min delays. Each file therefore holds for its own corner, and its header lists
+the arrivals that it added. Times are in ps and capacitances in fF.
+
+2.4 Read-back on run 04
+-----------------------
+
+The views were written from the run 04 database and read back as in
+``make views``. The results are listed below.
+
+======================  ==========================================================================
+View                    Read-back, run 04
+======================  ==========================================================================
+GDS                     Top cell ``vendace_mrl`` alone, its extent equal to the die. The only
+                        empty cells are the three SRAM masters, with 8, 2 and 1 placements.
+LEF                     SIZE equal to the die. 1,410 signal pins as placed, 813 west, 543 east
+                        and 54 south, 1,356 on M4 and 54 on M5. 6 VDD and 6 VSS straps on M9,
+                        with all 396 bump feed points of each rail on them. Obstructions on
+                        M1 to M8.
+SDC, SPEF, netlist      Read on the netlist with the SPEF of its corner, every one of the 1,410
+                        port slacks came out as the writing session timed it, within 0.001 ps,
+                        in both modes at both corners. Worst setup and hold equal sign-off's:
+                        in func +20.51 and -1.79 ps at SS, +115.76 and -8.95 ps at FF, in
+                        shift +269.59 and -1.79 ps at SS, +415.95 and -8.95 ps at FF.
+Liberty                 Read with the LEF into a wrapper, each model has 1,610 setup arcs
+                        (1,616 in shift), 1,604 hold arcs and 1,188 clock-to-output arcs, at
+                        least one on every output. At FF each clock's largest clock-to-output
+                        lies below SS's (core_clk 283.2 against 487.3 ps). No port is marked
+                        as an estimate.
+======================  ==========================================================================
+
+3 Ports
+=======
+
+3.1 Budgets
+-----------
+
+The ports and their budgets are listed below by edge. Core-clock budgets count
+from the mean core_clk arrival at the block's registers, and slice budgets from
+``rx_clkK`` at the pin. In the constraints, inputs are driven by
+BUFx2_ASAP7_75t_R, clock inputs by BUFx4_ASAP7_75t_R, and each output drives
+5 fF. Signal pins are on M4 on the west and east edges and on M5 on the south
+edge.
+
+=======  =================================================  ====  ==========  ===============================
+Edge     Ports                                              Pins  Clock       Budget
+=======  =================================================  ====  ==========  ===============================
+West     ``rx_clkK``, ``rx_rst_nK``, ``rx_dataK``,          528   rx_clkK     data valid 60 to 450 ps after
+         ``rx_validK``, ``rx_markerK``                                        rx_clkK at the pin
+West     ``rsp_*``                                          268   core_clk    400 ps output delay
+West     ``lnk_*``                                          17    core_clk    400 ps output delay
+East     ``core_clk``, ``core_rst_n``                       2
+East     ``dfi_*`` outputs                                  284   core_clk    400 ps output delay
+East     ``dfi_rddata``, ``dfi_rddata_valid``               257   core_clk    445 ps input delay
+South    ``ring_*``                                         20    ring_clk    2.0 ns input and output delay
+South    ``scan_in``, ``scan_out``                          32    chain's     4.0 ns each way in shift
+South    ``scan_en``, ``test_mode``                         2     static
+=======  =================================================  ====  ==========  ===============================
+
+Every output is driven from a register, and every clocked input is registered
+at once. The slice inputs are captured on the falling edge of ``rx_clkK``. The
+reset ports are asynchronous, and ``scan_en`` and ``test_mode`` are static in
+each mode, so they carry no budget.
+
+3.2 What the views give
+-----------------------
+
+The table below gives, for each group of ports in func (the scan ports in
+shift), the least slack that sign-off's constraints leave at the port and the
+arcs of the timing model. Slack includes the 5% OCV derates, and the model's
+arcs do not. All figures are from run 04, in ps.
+
+=================================  ========  ========  =======  ==============================  ==============================
+Ports                              Clock     Setup SS  Hold FF  Model at SS                     Model at FF
+=================================  ========  ========  =======  ==============================  ==============================
+``rx_dataK``, ``rx_validK``,       rx_clkK   +144.3    +504.9   setup -67.8, hold 167.7         setup -40.6, hold 93.6
+``rx_markerK``
+``dfi_rddata``,                    core_clk  +413.0    +11.5    setup -54.3, hold 136.3         setup -60.3, hold 100.8
+``dfi_rddata_valid``
+``ring_in_*``                      ring_clk  +1,415.2  +9.7     setup 367.0, hold 7.5           setup 196.2, hold 11.0
+``rsp_*``                          core_clk  +409.8    +45.8    clock-to-output 353.4 to 487.3  clock-to-output 202.1 to 283.2
+``lnk_*``                          core_clk  +416.3    +54.6    clock-to-output 367.0 to 480.9  clock-to-output 212.7 to 280.6
+``dfi_*`` outputs                  core_clk  +447.8    +39.3    clock-to-output 338.8 to 451.0  clock-to-output 195.2 to 254.6
+``ring_out_*``                     ring_clk  +1,696.0  +46.1    clock-to-output 169.8 to 226.1  clock-to-output 92.4 to 119.4
+``scan_in``, in shift              chain's   +396.8    -9.0     setup 123.9, hold 190.3         setup 84.4, hold 122.3
+``scan_out``, in shift             chain's   +5,414.2  +38.9    clock-to-output 180.0 to 395.2  clock-to-output 107.9 to 243.0
+=================================  ========  ========  =======  ==============================  ==============================
+
+The model columns give the largest setup and hold arc over a group's bits, and
+the range of its clock-to-output arcs, at zero input slew and a 5 fF load. A
+negative setup arc means that the clock reaches the capturing register later
+than the data. The one miss is run 04's hold miss at ``scan_in[2]``, which the
+closing ECO repairs.
+
+4 Clocks
+========
+
+The block takes six clocks, none of them divided or generated inside. The
+arrival of each at the block's registers is listed below, on run 04 with
+sign-off's extraction and 5% OCV. The latest arrival is the late arrival of the
+last register, the earliest the early arrival of the first, and the mean is the
+arrival that the port budgets count from. SRAM clock pins are not counted.
+
+===========  =========  ==========================  ==========================
+Clock        Registers  SS latest, mean, earliest   FF latest, mean, earliest
+===========  =========  ==========================  ==========================
+core_clk     9,109      292.7, 255.0, 227.1 ps      180.4, 149.4, 132.6 ps
+rx_clk0      923        178.8, 157.7, 138.4 ps      99.2, 87.9, 77.7 ps
+rx_clk1      923        177.3, 157.0, 136.7 ps      99.4, 87.8, 77.0 ps
+rx_clk2      923        197.9, 172.2, 150.5 ps      109.2, 96.9, 85.6 ps
+rx_clk3      923        187.9, 165.8, 145.6 ps      105.4, 92.7, 81.9 ps
+ring_clk     75         72.2, 64.0, 55.1 ps         43.3, 38.1, 32.2 ps
+===========  =========  ==========================  ==========================
+
+Without OCV, the project's clock report on run 04 read a core_clk skew of
+30.7 ps at SS and 28.1 ps at FF, and 15.9 to 17.4 ps for the rx clocks at SS.
+The 19 SRAM clock pins arrived 2.6 to 12.3 ps after the registers' mean at
+SS.
+
+The limit is 350 ps of insertion and 80 ps of skew for core_clk and each
+rx_clkK. core_clk is shared with the channel controller and the transmit
+adapter, whose interface flops must be clocked at this block's mean core_clk
+arrival, since the port budgets count from it. The timing models carry each
+clock's insertion, and the constraints views the mean arrival that they used.
+The rx clocks and ring_clk are asynchronous to the core and to each other, and
+the PHY must keep the high time of each ``rx_clkK`` between 45% and 55% of its
+period. In shift all six clocks run at 100 MHz.
+
+5 Resets and start-up
+=====================
+
+5.1 Reset of each domain
+------------------------
+
+Each domain has an active-low asynchronous reset port. A pulse must last at
+least 64 cycles of the domain's clock, with the clock running. Assertion
+reaches the logic on the second clock edge after the port falls and release on
+the fourth edge after it rises. The ports may be asserted and released in any
+order, and each domain can be reset alone, with the effects below (Vendace-MRL
+Specification, section 2.4). No port accepts a transfer while the logic behind
+it is in reset.
+
+================  ==========  ==================================================  ==========================================
+Port              Clock       Reset alone                                         Action outside the block
+================  ==========  ==================================================  ==========================================
+``core_rst_n``    core_clk    Core, registers and link state are cleared, and     The far side restarts the link on
+                              ``lnk_restart`` rises in the first reset cycle.     ``lnk_restart``, and the channel
+                                                                                  controller covers refresh.
+``rx_rst_nK``     rx_clkK     Slice K's buffer is emptied, deskew loses lock      The far side replays from
+                              and the frame in progress is dropped.               ``lnk_ack_seq`` + 1 on the ``lnk_nak``
+                                                                                  that follows lock.
+``ring_rst_n``    ring_clk    The ring node alone is reset, and a packet in       The ring master releases it between
+                              progress is dropped.                                packets and reads back a register
+                                                                                  whose access was cut off.
+================  ==========  ==================================================  ==========================================
+
+5.2 Link restart
+----------------
+
+``lnk_restart`` is a level. It rises in the first cycle of a core reset and falls
+in the cycle after a restart frame with a good CRC has been checked, once deskew
+has locked again. While it is 1, the far side must discard its replay buffer,
+fail its outstanding reads, take 32 command and 64 write-beat credits and send
+restart frames. The far side must see every change of ``lnk_restart`` within 64
+core cycles, the shortest ``core_rst_n`` pulse, and must see ``lnk_ack_seq``,
+``lnk_nak``, the credit pulses and ``lnk_restart`` in the order in which the
+block drives them. Otherwise a restart frame sent for one restart can end the
+next, because a restart frame carries no number. The full rules are in the
+Vendace-MRL Interface, section 4.2.
+
+5.3 Start-up
+------------
+
+After power-up, or after any core reset, the block is brought into service in
+the order below.
+
+1. All resets are asserted for at least 64 cycles with the clocks running, then
+   released.
+2. The channel controller initializes the DRAM with a burst length of 8 and
+   completes its calibration.
+3. The far side restarts the link as in section 5.2, and ``lnk_restart`` falls.
+4. Software writes any non-default DRAM timing over the ring and then writes
+   ``CTRL`` with TIMING_VALID set.
+5. ``lnk_ready`` rises, and the far side starts command frames at sequence
+   number 0. The scheduler issues a precharge-all at least 1,024 cycles after
+   the core reset was released, waits tRP and starts serving requests.
+
+The block does not refresh the DRAM during a core reset or before it has
+started, so a longer core reset must be covered by the channel controller.
 
 6 Power
 =======
 
-The block has one supply pair, VDD and VSS, brought out on M9 over the block.
-Its grid has M1 and M2 rails, M5 and M6 straps, sparse M7 straps and an M8 and
-M9 mesh, and no signal uses M8 or M9. The block assumes that the chip feeds it
-from a power-bump array over the block, and not from the edges. The block's
-static IR drop is held to 2% per rail (14 mV at 0.7 V) with the bumps as ideal
-sources. Drops at chip level, in the bumps and the package add to it, so the
-chip's budget must leave the block this share. The macros are counted at 4 mW
-per regfile and 3 mW per single-port macro, 41 mW in all, of which 32 mW is in
-the ROB column at the south-east.
+6.1 Supply and bumps
+--------------------
 
-6.1 Bump array
---------------
+The block has one supply pair, VDD and VSS. Its grid has M1 and M2 rails, M5 and
+M6 straps, and M7, M8 and M9 straps at a pitch of 10.8 um, with the supply pins
+on the M9 straps. The chip must feed it from a bump array over the block, not
+from its edges. The IR-drop result assumes the array below, which
+``scripts/bump_sources.py`` derives from the grid and the die and which
+sign-off's IR check takes as its sources.
 
-The bump pitch is set by the densest region. The block draws about 2.6 W/mm2
-on average, but the ROB column draws 32 mW in 16.7 by 134.4 um, about 14 W/mm2
-or 46 mA per rail. For a given mesh the drop between feed points grows with the
-current density and the square of their spacing, so the column needs a pitch
-about 2.3 times finer than the block average would allow (the square root of
-14 over 2.6). One pitch is used over the whole block, and it is taken from the
-column.
+==============================  ================================================
+Item                            Value
+==============================  ================================================
+Bump pitch                      21.6 um in x and y, two M9 strap pitches
+Array                           6 columns by 12 rows over the die, 72 bumps
+Bumps per rail                  36 VDD and 36 VSS, alternating along every row
+                                and column
+Bump                            16 um pad on its own rail's M9 strap, fed at 11
+                                points 1.6 um apart
+Feed points per rail            396
+==============================  ================================================
 
-The bumps stand at a pitch of 21.6 um in both directions, equal to the M9 strap
-pitch, so that every bump lands on one strap pair. VDD and VSS alternate along
-every row and column. Each rail then has a bump every 43.2 um along a row or
-column and every 30.5 um on the diagonal, and no point of the ROB column lies
-more than about 15 um from a feed point of either rail. The array is summarized
-in the table below.
+A pitch this fine needs fine-pitch micro-bumps or hybrid bonding. The block's
+static drop is held to 2% per rail (14 mV at 0.7 V) with the bumps as ideal
+sources. Drops in the chip's grid, the bumps and the package come on top, so the
+chip's budget must leave the block this share.
 
-==========================  ========================================
-Item                        Value
-==========================  ========================================
-Bump pitch                  21.6 um in x and y
-Array                       6 columns by 12 rows
-Bumps per rail              36
-Feed point                  centre of the rail's M9 strap
-Mean current per bump       about 3.5 mA
-==========================  ========================================
+6.2 Power and drop
+------------------
 
-A pitch this fine needs fine-pitch micro-bumps or hybrid bonding at chip level,
-and the chip must provide it or a denser feed. The IR-drop check of the sign-off
-takes one feed point per bump from ``signoff/vendace_mrl_bumps.toml``, which
-``scripts/bump_sources.py`` writes from the power-grid script and the core
-area. Should the drop over the ROB column exceed 2%, the ROB pairs are split
-into two groups before the pitch is reduced.
+Run 04 drew 115.0 mW at TT on the testbench's sustained workload, as sign-off's
+power check reports it. Of that, 88.6 mW is in the SRAM macros, 8.4 mW in the
+clock tree and 1.5 mW is leakage. The SRAM share rests on their typical-only
+views and is an estimate. The IR check takes 4 mW per register file and 3 mW
+per single-port macro beside Liberty.
 
-7 What the neighbours must match
-================================
+Run 04 had the earlier grid, with M7 to M9 at 21.6 um. The drop of that grid
+and of the grid now in the flow, judged on the run 04 database with sign-off's
+IR check, is listed below. The grid now in the flow has not been routed yet.
 
-The neighbours must meet the conditions below.
+=====================================================  ==========  ==========
+Grid, run 04 database                                  VDD drop    VSS drop
+=====================================================  ==========  ==========
+Run 04 grid, one feed point a bump                     12.2%       10.3%
+Run 04 grid, 16 um pads                                5.0%        4.5%
+M5 and M6 at 2.7 um, M7 to M9 at 10.8 um, 16 um pads   1.58%       1.35%
+=====================================================  ==========  ==========
 
-* The channel controller and transmit adapter clock their interface flops to
-  arrive at this block's mean core_clk insertion, given with the timing models.
-* The PHY delivers each slice's data 60 to 450 ps after its ``rx_clkK`` at the
-  pin, keeps the clock's high time within 45 to 55% of the period, and keeps
-  the four slices within 2 lane cycles of each other (EB_DEPTH 6).
-* The far side of the link keeps the rules of the Vendace-MRL Interface,
-  section 4.2, and the PHY those of section 5.
-* The ring master keeps one packet on the ring at a time and waits for each
-  response.
-* Pins are placed as in the LEF. The slice pins are grouped by slice on the
-  west edge with slice 0 at the north, and the DFI write-data pins face the
-  write buffer at the north-east.
-
-8 Scan
+7 Scan
 ======
 
-The block has 16 scan chains, stitched by the flow: 11 on core_clk, one on each
-rx_clkK and one on ring_clk. No chain crosses a clock domain. ``scan_in[i]`` and
-``scan_out[i]`` belong to chain i. In shift, ``scan_en`` and ``test_mode`` are
-1 and all clocks run at 100 MHz. ``test_mode`` makes the reset synchronizers
-pass their ports directly, so the tester controls the resets and must hold them
-inactive while shifting. Clock gates pass the clock while ``scan_en`` is 1. The
-longest chain is a receive chain of about 920 flops, which sets the shift time
-of a load to about 9.2 us. The two asynchronous flops of each
-reset synchronizer are the only flops outside the chains.
+The block has 16 scan chains, stitched by the flow after placement. No chain
+crosses a clock domain, and ``scan_in[i]`` and ``scan_out[i]`` belong to chain
+i. The chains of run 04 are listed below.
+
+=========  ==========  ============================
+Chains     Clock       Flops a chain, run 04
+=========  ==========  ============================
+0          core_clk    845
+1 to 10    core_clk    826 to 828
+11 to 14   rx_clk0 to  921
+           rx_clk3
+15         ring_clk    73
+=========  ==========  ============================
+
+In shift, ``scan_en`` and ``test_mode`` are 1 and all six clocks run at
+100 MHz, with the tester's 4.0 ns budget each way at the scan ports.
+``scan_en`` shifts every scan flop and opens every clock gate. ``test_mode``
+passes each reset port around its synchronizer, so the tester controls the
+resets and must hold them inactive while it shifts. Both are 0 in func. The
+longest chain sets the shift of one load to 921 cycles, 9.21 us. The two
+asynchronous flops of each reset synchronizer are the only flops outside the
+chains. A flush of all 16 chains passed on the run 04 netlist.
+
+8 Estimates and open items
+==========================
+
+The figures below are estimates or not yet measured on the hand-off database.
+
+* Every timing figure of a path that starts or ends at an SRAM rests on the
+  SRAMs' typical-only views, which the constraints derate by 10% instead of
+  5%. No port's path does.
+* The SRAMs' power, and so the block's 115.0 mW, rests on the same views.
+* Run 04 missed hold by 9.0 ps at FF from ``scan_in[2]`` to a synchronizer's
+  scan input, and left the test_mode net over its slew limit and 11 scan
+  outputs without a port buffer. The flow and the closing ECO repair these, and
+  their result has not been signed off.
+* The grid and bump plan of section 6 met the drop limit only in a trial on the
+  run 04 database.
+* Insertion, port slacks, read-back figures and the chain lengths are of run 04,
+  on the earlier outline. No routed run has the fixed outline yet, and run 06
+  is the first on it.

@@ -1,45 +1,21 @@
 # ==============================================================================
-# eco.tcl : closing repairs on the routed database
+# eco.tcl : closing repairs on the routed database, one mode
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_eco_start.odb 6_eco_start.sdc
+source [file join [file dirname [info script]] eco_load.tcl]
 
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# Constraints and extracted parasitics
+# Edits ahead of timing
 # ------------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC_FILE)
-set_propagated_clock [all_clocks]
-
-# The repairs are judged on the sign-off extraction of each corner, since the
-# flow's own extraction is one corner only.
-foreach corner {slow fast} {
-    set spef [file join $::env(ECO_SPEF_DIR) $::env(ECO_SPEF_[string toupper $corner])]
-    if {![file exists $spef]} {
-        utl::error FLW 960 "No parasitics for the $corner corner: $spef"
-    }
-    read_spef -corner $corner $spef
-}
-
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
-# ------------------------------------------------------------------------------
-# Repairs
-# ------------------------------------------------------------------------------
-
-# The incremental global route follows every net that the repairs touch.
 remove_fillers
 set existing {}
 foreach inst [$block getInsts] {
     dict set existing [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 
 # Scan outputs
 #
@@ -70,8 +46,47 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $buffer setPlacementStatus PLACED
 }
 
-# Slew, then setup and hold on the extracted wires
+# ------------------------------------------------------------------------------
+# Repairs
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] eco_constraints.tcl]
+
+report_eco_slack before
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Slew, capacitance and fanout
+#
+# The repairs see no wire on the nets that they make, and the extraction's
+# whole wire on a net that they split, so their own figures are rough until
+# the result is extracted again. On run 04 the test_mode tree still read
+# 366 ps of slew here and none once routed.
+#
+# Sign-off judges the slew on nets that the mode holds constant, such as the
+# test_mode tree, but repair_design passes them by. Their case analysis is
+# lifted while it runs.
+set held {}
+foreach port [all_inputs] {
+    set name  [get_full_name $port]
+    set value [sta::pin_case_logic_value [sta::get_port_pin_error port $name]]
+    if {$value in {0 1}} {
+        dict set held $name $value
+    }
+}
+dict for {name value} $held {
+    unset_case_analysis [get_ports $name]
+}
 repair_design
+dict for {name value} $held {
+    set_case_analysis $value [get_ports $name]
+}
+
+# Setup and hold
+#
+# The session holds both corners but one set of constraints, so each port's
+# reference register is the one nearest the mean at both corners together,
+# where sign-off takes the nearest at each corner alone. On run 04 that moved
+# port slacks at FF by 0.25 ps at most, which ECO_HOLD_MARGIN covers.
 repair_timing -setup -hold \
     -setup_margin $::env(ECO_SETUP_MARGIN) \
     -hold_margin  $::env(ECO_HOLD_MARGIN) \
@@ -91,32 +106,16 @@ detailed_placement
 foreach inst $fixed {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose
-global_connect
-
-global_route -end_incremental
-
-# ------------------------------------------------------------------------------
-# Detailed route and fill
-# ------------------------------------------------------------------------------
-
-detailed_route \
-    -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
-check_placement
+check_placement -verbose
 global_connect
 
 # ------------------------------------------------------------------------------
 # Result
 # ------------------------------------------------------------------------------
 
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+report_eco_slack after
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-orfs_write_db  $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db  $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+orfs_write_sdc $::env(RESULTS_DIR)/[file rootname $::env(ECO_OUTPUT)].sdc

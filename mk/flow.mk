@@ -109,56 +109,181 @@ $(STAMP_DIR)/final.done: $(STAMP_DIR)/final.hash $(STAMP_DIR)/route.done
 # ------------------------------------------------------------------------------
 
 # The views are written from the closing ECO's result, which is what is
-# signed off.
-VIEWS_DIR = $(PROJECT_ROOT)/build/views
-VIEW_RUN  = $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl VIEWS_DIR=$(VIEWS_DIR)
+# signed off, with sign-off's own extraction of that database. The parasitics
+# that the ECO stage reads were extracted before its repairs, so they are not
+# used here. The views of another result folder and SPEF folder (SS.spef,
+# FF.spef) are written by 'make views-only VIEW_RESULTS=... VIEW_PARASITICS=...',
+# which leaves the ECO stage alone.
+VIEWS_DIR       ?= $(PROJECT_ROOT)/build/views
+VIEW_RESULTS    ?= $(WORK_HOME)/results/asap7/vendace_mrl/eco
+VIEW_EXTRACTION ?= $(PROJECT_ROOT)/build/signoff/views_extraction
+VIEW_PARASITICS ?= $(VIEW_EXTRACTION)/parasitics
+VIEW_MODES       = func shift
+VIEW_CORNERS     = SS FF
 
-.PHONY: views
-views: $(VIEWS_DIR)/views.done
+# Each view session reads the routed block once and is mostly single-threaded,
+# so two threads are enough, and two sessions run side by side.
+VIEW_THREADS ?= 2
+VIEW_RUN      = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/views.tcl \
+                OPENROAD_ARGS="-no_init -threads $(VIEW_THREADS)" LOG_DIR=$(VIEWS_DIR)/logs \
+                VIEWS_DIR=$(VIEWS_DIR) VIEW_RESULTS=$(VIEW_RESULTS)
+
+VIEW          = $(VIEWS_DIR)/vendace_mrl
+VIEW_CASES    = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_SPEFS    = $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).spef)
+VIEW_SDCS     = $(foreach case,$(VIEW_CASES),$(VIEW)_$(case).sdc)
+VIEW_LIBS     = $(foreach case,$(VIEW_CASES),$(VIEW)_$(case).lib)
+VIEW_CHECKS   = $(VIEWS_DIR)/logs/read_lef.done $(VIEWS_DIR)/logs/read_gds.done \
+                $(foreach case,$(VIEW_CASES),$(VIEWS_DIR)/logs/read_$(case).done)
+VIEW_DATABASE = $(VIEW_RESULTS)/6_final.odb
+VIEW_SCRIPT   = $(PROJECT_ROOT)/flow/views.tcl $(PROJECT_ROOT)/scripts/view_libraries.tcl
+READ_SCRIPT   = $(PROJECT_ROOT)/scripts/view_read.tcl $(PROJECT_ROOT)/scripts/view_libraries.tcl
+
+.PHONY: views views-only
 
 # A sign-off run from a clean checkout rebuilds every stage and the views.
 signoff: views
 
-# The timing models need the SPEF, so it is copied first. Each corner is
-# written in an openroad session of its own.
-$(VIEWS_DIR)/views.done: $(STAMP_DIR)/eco.done $(PROJECT_ROOT)/flow/views.tcl
+views: $(STAMP_DIR)/eco.done
+	$(MAKE) --no-print-directory -C $(PROJECT_ROOT) -j2 views-only
+
+views-only: $(VIEW).gds $(VIEW).v $(VIEW).lef $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS) $(VIEW_CHECKS)
+
+# Sign-off's extraction of the closing ECO's database
+$(VIEW_EXTRACTION)/parasitics/SS.spef $(VIEW_EXTRACTION)/parasitics/FF.spef &: $(VIEW_DATABASE)
+	signoff run $(SIGNOFF) -D variant=eco --only parasitics -j 4 --out $(VIEW_EXTRACTION)
+
+# Layout, netlist and parasitics
+$(VIEW).gds: $(VIEW_RESULTS)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
-	cp $(ECO_RESULTS)/6_final.gds  $(VIEWS_DIR)/vendace_mrl.gds
-	cp $(ECO_RESULTS)/6_final.v    $(VIEWS_DIR)/vendace_mrl.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/vendace_mrl.spef
-	cp $(PROJECT_ROOT)/constraints/vendace_mrl_func.sdc $(PROJECT_ROOT)/constraints/vendace_mrl_shift.sdc $(VIEWS_DIR)/
-	$(VIEW_RUN) VIEW=abstract RUN_LOG_NAME_STEM=7_views_abstract
-	$(VIEW_RUN) VIEW=slow     RUN_LOG_NAME_STEM=7_views_slow
-	$(VIEW_RUN) VIEW=fast     RUN_LOG_NAME_STEM=7_views_fast
+	cp $< $@
+
+$(VIEW).v: $(VIEW_RESULTS)/6_final.v
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEW)_%.spef: $(VIEW_PARASITICS)/%.spef
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Abstract, constraints and timing models
+$(VIEW).lef: $(VIEW_DATABASE) $(VIEW_SCRIPT)
+	mkdir -p $(VIEWS_DIR)
+	$(VIEW_RUN) VIEW=abstract RUN_LOG_NAME_STEM=write_lef
+
+view_mode   = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+$(VIEW)_%.sdc: $(VIEW_DATABASE) $(VIEW_SPEFS) $(VIEW_SCRIPT) $(PROJECT_ROOT)/constraints/vendace_mrl_func.sdc \
+               $(PROJECT_ROOT)/constraints/vendace_mrl_shift.sdc
+	$(VIEW_RUN) VIEW=constraints RUN_LOG_NAME_STEM=write_$*_sdc \
+	    VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	    VIEW_SDC=$(PROJECT_ROOT)/constraints/vendace_mrl_$(call view_mode,$*).sdc
+
+$(VIEW)_%.lib: $(VIEW)_%.sdc
+	$(VIEW_RUN) VIEW=model RUN_LOG_NAME_STEM=write_$*_lib \
+	    VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*)
+
+# Each view is read once by the tool that uses it, and the target fails on an
+# error or on a figure that differs from the block's. The constraints are read
+# on the netlist and parasitics views, and every port's slack must come out as
+# in the session that wrote them. A model is read on its own, and at FF its
+# clock-to-output must lie below SS's.
+READ_RUN = $(ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/scripts/view_read.tcl \
+           OPENROAD_ARGS="-no_init -threads $(VIEW_THREADS)" LOG_DIR=$(VIEWS_DIR)/logs \
+           VIEWS_DIR=$(VIEWS_DIR) VIEW_DATABASE=$(VIEW_DATABASE) \
+           VIEW_BUMPS=$(PROJECT_ROOT)/signoff/vendace_mrl_bumps.toml
+
+$(VIEWS_DIR)/logs/read_lef.done: $(VIEW).lef $(VIEW_DATABASE) $(PROJECT_ROOT)/signoff/vendace_mrl_bumps.toml \
+                                 $(READ_SCRIPT)
+	$(READ_RUN) VIEW=abstract RUN_LOG_NAME_STEM=read_lef
+	touch $@
+
+$(VIEWS_DIR)/logs/read_gds.done: $(VIEW).gds $(VIEW).lef $(PROJECT_ROOT)/scripts/view_gds.py
+	mkdir -p $(VIEWS_DIR)/logs
+	set -o pipefail; $(PYTHON_EXE) $(PROJECT_ROOT)/scripts/view_gds.py $(VIEW).gds $(VIEW).lef \
+	    | tee $(VIEWS_DIR)/logs/read_gds.log
+	touch $@
+
+$(VIEWS_DIR)/logs/read_func_FF.done: $(VIEWS_DIR)/logs/read_func_SS.done
+$(VIEWS_DIR)/logs/read_shift_FF.done: $(VIEWS_DIR)/logs/read_shift_SS.done
+
+$(VIEWS_DIR)/logs/read_%.done: $(VIEW)_%.sdc $(VIEW)_%.lib $(VIEW).v $(VIEW).lef $(VIEW_SPEFS) $(READ_SCRIPT)
+	$(READ_RUN) VIEW=timing RUN_LOG_NAME_STEM=read_$*_sdc \
+	    VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*)
+	$(READ_RUN) VIEW=model RUN_LOG_NAME_STEM=read_$*_lib \
+	    VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*)
 	touch $@
 
 # ------------------------------------------------------------------------------
 # Closing ECO on the routed database
 # ------------------------------------------------------------------------------
 
-# The repairs are judged on sign-off's own extraction of the routed database.
-# Their result is the eco variant of the flow, with its own final database,
-# netlist and GDS, which the sign-off run then reads (-D variant=eco).
+# The repairs are judged as sign-off judges the routed database: its own
+# extraction read before the constraints, each mode's SDC as committed, and
+# both corners. Shift is repaired first and the functional mode last, each in
+# a session of its own, since the timer holds one set of constraints. The
+# result is the eco variant of the flow, with its own final database, netlist
+# and GDS, which the sign-off run then reads (-D variant=eco).
 ECO_RESULTS      = $(WORK_HOME)/results/asap7/vendace_mrl/eco
+ECO_LOGS         = $(WORK_HOME)/logs/asap7/vendace_mrl/eco
+ECO_LIBRARIES    = $(WORK_HOME)/objects/asap7/vendace_mrl/eco/liberty
 ECO_EXTRACTION   = $(PROJECT_ROOT)/build/signoff/eco_extraction
+ECO_SCRIPTS      = $(addprefix $(PROJECT_ROOT)/flow/, \
+                   eco.tcl eco_load.tcl eco_constraints.tcl eco_timing.tcl eco_route.tcl)
+ECO_SDCS         = $(PROJECT_ROOT)/constraints/vendace_mrl_func.sdc \
+                   $(PROJECT_ROOT)/constraints/vendace_mrl_shift.sdc
 ECO_SETUP_MARGIN = 0
 ECO_HOLD_MARGIN  = 5
-ECO_RUN          = $(ORFS) FLOW_VARIANT=eco
+ECO_THREADS     ?= 8
+ECO_RUN          = $(ORFS) FLOW_VARIANT=eco OPENROAD_ARGS="-no_init -threads $(ECO_THREADS)" \
+                   ECO_LIBRARY_DIR=$(ECO_LIBRARIES)
+
+# Worst slack of each mode at each corner, one corner a session as sign-off
+# reads it: $(1) names the stage, $(2) the database and $(3) the SPEF.
+eco_timing = pids=; \
+	for mode in func shift; do for corner in slow fast; do \
+	    $(ECO_RUN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_timing.tcl OPENROAD_ARGS="-no_init -threads 1" \
+	        RUN_LOG_NAME_STEM=6_eco_$(1)_$${mode}_$${corner} ECO_STAGE=$(1) ECO_MODE=$$mode \
+	        ECO_CORNERS=$$corner ECO_SDC=$(PROJECT_ROOT)/constraints/vendace_mrl_$$mode.sdc \
+	        ECO_DATABASE=$(2) ECO_SPEF_SLOW=$(3) ECO_SPEF_FAST=$(3) >/dev/null & pids="$$pids $$!"; \
+	done; done; \
+	for pid in $$pids; do wait $$pid || exit 1; done; \
+	grep -h '^ECO $(1)' $(ECO_LOGS)/6_eco_$(1)_*.log
 
 .PHONY: eco
 eco: $(STAMP_DIR)/eco.done
 
-$(eval $(call content_stamp,eco,final,,$(PROJECT_ROOT)/flow/eco.tcl))
+$(eval $(call content_stamp,eco,final,,$(ECO_SCRIPTS) $(ECO_SDCS)))
 
+# The sequential libraries get run-time copies without the condition on the
+# clock gates' clock arcs, which sign-off drops as well (flow/eco_load.tcl).
+# Sign-off's SS and FF extractions are one file for ASAP7, which has a single
+# set of rules, and the flow's final extraction equals it.
 $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash $(STAMP_DIR)/final.done
 	signoff run $(SIGNOFF) --only parasitics -j 4 --out $(ECO_EXTRACTION)
-	mkdir -p $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LIBRARIES)
+	for library in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SF][SF]_nldm_220123.lib; do \
+	    awk '/^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/ && previous ~ /timing_type : combinational/ { next } \
+	         { print; previous = $$0 }' $$library > $(ECO_LIBRARIES)/$$(basename $$library) || exit 1; \
+	done
 	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_start.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_start.sdc
-	$(ECO_RUN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco \
-	    ECO_SPEF_DIR=$(ECO_EXTRACTION)/parasitics ECO_SPEF_SLOW=SS.spef ECO_SPEF_FAST=FF.spef \
+	$(call eco_timing,before,$(ECO_RESULTS)/6_eco_start.odb,$(ECO_EXTRACTION)/parasitics/SS.spef)
+	$(ECO_RUN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_shift \
+	    ECO_MODE=shift ECO_SDC=$(PROJECT_ROOT)/constraints/vendace_mrl_shift.sdc "ECO_CORNERS=slow fast" \
+	    ECO_DATABASE=$(ECO_RESULTS)/6_eco_start.odb ECO_OUTPUT=6_eco_shift.odb \
+	    ECO_SPEF_SLOW=$(ECO_EXTRACTION)/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_EXTRACTION)/parasitics/FF.spef \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ECO_RUN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco_func \
+	    ECO_MODE=func ECO_SDC=$(PROJECT_ROOT)/constraints/vendace_mrl_func.sdc "ECO_CORNERS=slow fast" \
+	    ECO_DATABASE=$(ECO_RESULTS)/6_eco_shift.odb ECO_OUTPUT=6_eco_repaired.odb \
+	    ECO_SPEF_SLOW=$(ECO_EXTRACTION)/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_EXTRACTION)/parasitics/FF.spef \
+	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ECO_RUN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+	    ECO_ORIGINAL=6_eco_start.odb ECO_REPAIRED=6_eco_repaired.odb ECO_OUTPUT=6_1_fill.odb
+	cp $(ECO_RESULTS)/6_eco_repaired.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_RUN) do-6_report
+	$(call eco_timing,after,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef)
 	$(ECO_RUN) do-gds
 	touch $@
 
