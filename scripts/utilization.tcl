@@ -75,13 +75,13 @@ foreach {label box} [list Die $die Core $core] {
 }
 note ""
 
-# The core carries the two-to-one outline, so its ratio is judged. The die
-# adds 2.7 um on every side, which takes its ratio to about 1.96.
-set ratio [expr {double([$core dy]) / [$core dx]}]
-if {abs($ratio - 2.0) > 0.02} {
-    fail [format "core height to width %.3f, 2.0 expected" $ratio]
+# The die is the outline that chip integration sees, and it carries the
+# two-to-one ratio exactly. The core sits 2.7 um inside it.
+set ratio [expr {double([$die dy]) / [$die dx]}]
+if {abs($ratio - 2.0) >= 0.0005} {
+    fail [format "die height to width %.4f, 2.000 expected" $ratio]
 } else {
-    note [format "PASS core height to width %.3f" $ratio]
+    note [format "PASS die height to width %.3f" $ratio]
 }
 
 # ------------------------------------------------------------------------------
