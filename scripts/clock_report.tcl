@@ -152,6 +152,34 @@ if {[info exists ::env(CLOCK_CORNER)]} {
             [tcl::mathfunc::min {*}$late] [tcl::mathfunc::min {*}$early]]
     }
 
+    # Trunk shared by every sink of a clock: the buffers and inverters that
+    # the port reaches before its net first branches. Their late and early
+    # delays belong to one physical path, so the difference at the trunk's
+    # end is pessimism that no pair of registers sees.
+    proc trunk_credit {clock} {
+        set block [ord::get_db_block]
+        set net   [[$block findBTerm $clock] getNet]
+        set end   ""
+        while {1} {
+            set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength $loads] != 1} break
+            set inst [[lindex $loads 0] getInst]
+            if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} break
+            set output ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} { set output $iterm }
+            }
+            if {$output eq "" || [$output getNet] eq "NULL"} break
+            set end "[$inst getName]/[[$output getMTerm] getName]"
+            set net [$output getNet]
+        }
+        if {$end eq ""} { return [list none 0.0] }
+        set pin [get_pins $end]
+        set credit [expr {min([get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise], \
+                              [get_property $pin arrival_max_fall] - [get_property $pin arrival_min_fall])}]
+        return [list $end [expr {max(0.0, $credit)}]]
+    }
+
     # OCV figures carry the 5% early and late derates on cells and nets that
     # sign-off times with. They are set here as well as in the constraints,
     # so that the figures do not depend on how the SDC states them.
@@ -161,6 +189,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     set_timing_derate -late  [expr {1.0 + $derate}] -net_delay
     foreach clock $clocks {
         dict set derated $clock [summary [register_arrivals $clock]]
+        dict set credits $clock [trunk_credit $clock]
     }
     set derated_srams [sram_arrivals]
 
@@ -174,7 +203,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
         lassign [summary $arrivals] maximum mean minimum
         lassign [dict get $derated $clock] late_maximum - - early_minimum
         puts $handle [list clock $clock [llength $arrivals] $maximum $mean $minimum \
-            $late_maximum $early_minimum]
+            $late_maximum $early_minimum {*}[dict get $credits $clock]]
     }
     dict for {pin figures} [sram_arrivals] {
         lassign $figures arrival - slew
@@ -258,21 +287,24 @@ if {[dict size $results] != 3} {
 # ------------------------------------------------------------------------------
 
 # With OCV, insertion is the latest late-derated arrival, and skew runs from
-# the earliest early-derated arrival to it. No credit is taken for the part
-# of the tree that two registers share, so the skew bounds that of any pair.
+# the earliest early-derated arrival to it, less the late-early difference on
+# the trunk that every register shares. No other shared part of the tree is
+# credited, so the skew still bounds that of any pair.
 foreach corner {slow typical fast} {
     note "$corner parasitics [lindex [lsearch -inline -index 0 [dict get $results $corner] parasitics] 1]"
 }
 note ""
 note [string trimright [format "%-8s %-9s %9s  %-35s  %s" "" "" "" "Without OCV (ps)" "With OCV (ps)"]]
-note [format "%-8s %-9s %9s  %8s %8s %8s %8s  %8s %8s %8s  %s" Corner Clock Registers \
-    Maximum Mean Minimum Skew Late Early Skew Result]
+note [format "%-8s %-9s %9s  %8s %8s %8s %8s  %8s %8s %8s %8s  %s" Corner Clock Registers \
+    Maximum Mean Minimum Skew Late Early Trunk Skew Result]
 foreach corner {slow typical fast} {
     foreach line [dict get $results $corner] {
         if {[lindex $line 0] ne "clock"} continue
-        lassign $line - clock count maximum mean minimum late_maximum early_minimum
+        lassign $line - clock count maximum mean minimum late_maximum early_minimum trunk credit
         set skew     [expr {$maximum - $minimum}]
-        set ocv_skew [expr {$late_maximum - $early_minimum}]
+        set ocv_skew [expr {$late_maximum - $early_minimum - $credit}]
+        dict set credit_of $corner $clock $credit
+        dict set trunk_of $corner $clock $trunk
         dict set means $corner $clock $mean
         dict set spans $corner $clock [list $minimum $maximum]
         dict set ocv_spans $corner $clock [list $early_minimum $late_maximum]
@@ -293,13 +325,20 @@ foreach corner {slow typical fast} {
                 fail [format "%s %s skew %.1f ps with OCV, limit %.0f" $corner $clock $ocv_skew $skew_limit]
             }
         }
-        note [format "%-8s %-9s %9d  %8.1f %8.1f %8.1f %8.1f  %8.1f %8.1f %8.1f  %s" $corner $clock $count \
-            $maximum $mean $minimum $skew $late_maximum $early_minimum $ocv_skew $result]
+        note [format "%-8s %-9s %9d  %8.1f %8.1f %8.1f %8.1f  %8.1f %8.1f %8.1f %8.1f  %s" $corner $clock $count \
+            $maximum $mean $minimum $skew $late_maximum $early_minimum $credit $ocv_skew $result]
     }
 }
 foreach corner {slow typical fast} {
     foreach clock $clocks {
         if {![dict exists $means $corner $clock]} { fail "$corner: no figures for $clock" }
+    }
+}
+note ""
+note "Trunk credit: the late-early difference where the part of the tree that every register shares ends"
+foreach corner {slow fast} {
+    dict for {clock trunk} [dict get $trunk_of $corner] {
+        note [format "%-8s %-9s %-40s %6.1f ps" $corner $clock $trunk [dict get $credit_of $corner $clock]]
     }
 }
 
@@ -371,7 +410,7 @@ foreach corner {slow fast} {
     lassign [dict get $sram_spans $corner] low high
     set skew [expr {$high - $low}]
     lassign [dict get $sram_ocv_spans $corner] low high
-    set ocv_skew [expr {$high - $low}]
+    set ocv_skew [expr {$high - $low - [dict get $credit_of $corner core_clk]}]
     set message [format "%s core_clk skew with the SRAM clock pins %.1f ps with OCV (%.1f without), limit %.0f" \
         $corner $ocv_skew $skew $skew_limit]
     if {$ocv_skew > $skew_limit} {
