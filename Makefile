@@ -40,11 +40,11 @@ gray:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The sign-off run reads the closing ECO's result. The project's own checks
-# run after the command whatever its verdict, and the target fails if either
-# failed.
+# The sign-off run reads the closing ECO's result and writes its figures to
+# runs/signoff.csv. The project's own checks run after the command whatever
+# its verdict, and the target fails if either failed.
 signoff: eco
-	signoff run $(SIGNOFF) -D variant=eco; status=$$?; \
+	signoff run $(SIGNOFF) -D variant=eco --record; status=$$?; \
 	    $(MAKE) own-checks RESULTS=$(ECO_RESULTS) && exit $$status
 
 clean:
