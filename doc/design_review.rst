@@ -145,7 +145,7 @@ each. Results are filled in as the runs are made.
        its reason.
      - Crossing check in both modes.
      - Pass. The crossings check passed all 11 entries in both modes in the
-       whole sign-off run of run 04, on the final netlist.
+       whole sign-off runs of run 04 and run 06, on the final netlist.
    * - R12
      - A macro clock pin loads 25 fF. Hung on a leaf built for 20 flops it takes
        the leaf from about 15 to 40 fF, the clock slew at TT from 40 to 94 ps
@@ -155,10 +155,11 @@ each. Results are filled in as the runs are made.
        registers' mean arrival or slightly early.
      - Clock tree run. Slew at each macro clock pin within 60 ps and macro
        arrivals within the skew budget, by the project's skew script.
-     - Pass. Run 04 final, extracted: SRAM clock pin slew 42.6 to 43.3 ps at
-       TT, arrivals 0.5 to 9.9 ps after the registers' mean at SS, core_clk
-       skew 30.7 ps (clock script). Sign-off's clocks check passed all 40
-       items.
+     - Pass. Run 06 final (eco variant), extracted: SRAM clock pin slew 42.4
+       to 45.0 ps at TT, arrivals 8.4 ps before to 19.1 ps after the
+       registers' mean at SS, core_clk skew with the SRAM pins 73.3 ps at SS
+       with OCV (44.3 ps without) by the clock script. Sign-off's clocks
+       check passed all 40 items in runs 04 and 06.
    * - R13
      - The eight regfiles draw 32 mW in about 16.7 by 134.4 um, about 14 W/mm2,
        5.5 times the block average that the IR estimate used.
@@ -167,9 +168,10 @@ each. Results are filled in as the runs are made.
        split if needed.
      - IR run with the bump array as sources. Drop per rail at most 2%, and the
        worst region named in the run record.
-     - Fails. Run 04: 12.2% on VDD and 10.3% on VSS, worst at the lane 0
-       register files, with one feed point a bump; 5.0% with 16 um pads
-       modelled. The grid is to be made denser before the next routed run.
+     - Pass. Run 06: 1.68% on VDD and 1.80% on VSS, with M5 and M6 straps at
+       2.7 um, M7 to M9 at 10.8 um and each bump a 16 um pad. Run 04, on the
+       sparser grid with one feed point a bump, dropped 12.2% and 10.3% at
+       the lane 0 register files.
    * - R14
      - The locked cell limit of 100,000 lets the size check pass 150,000
        synthesized cells, three times the planned size.
@@ -192,9 +194,10 @@ each. Results are filled in as the runs are made.
      - Project scripts for utilization, insertion and skew, each seen to fail
        once on a bad input. Each latency figure printed once per run with the
        run's maximum.
-     - Scripts written and each seen to fail on a bad input. Run 04 final:
-       utilization 48.7% (miss), core_clk insertion 278.8 ps, skew 30.7 ps.
-       Run 05 on the frozen outline: 52.3% at global route.
+     - Scripts written and each seen to fail on a bad input. Run 06 final
+       (eco variant): utilization 52.27%, core_clk insertion 309.4 ps and
+       skew 73.3 ps at SS with OCV (294.6 and 44.3 ps without). Run 04 had
+       48.7% on an earlier, larger core.
    * - S1
      - A core reset alone leaves the far side with the old sequence numbers,
        credits and outstanding reads. Its next frame is dropped as ahead of
@@ -220,9 +223,9 @@ each. Results are filled in as the runs are made.
        command or deselect.
      - Pass. Retiming flops in every reset synchronizer. The core_reset run
        asserts the reset after an ACT, a WRA and a REF with every DFI command
-       checked. In the whole sign-off run of run 04 every setup path, the
-       reset paths among them, met timing in both modes at all corners, and
-       the constrained check found nothing unconstrained.
+       checked. In the whole sign-off runs of run 04 and run 06 every setup
+       path, the reset paths among them, met timing in both modes at all
+       corners, and the constrained check found nothing unconstrained.
    * - S3
      - A nak is sent once per gap. When the replayed frame is corrupted again,
        no further nak comes and the link hangs.

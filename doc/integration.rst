@@ -11,27 +11,34 @@ link and DRAM channel. The PHY slices and the transmit adapter abut the west
 edge, the channel controller the east edge, and the register ring and the scan
 ports leave from the south edge.
 
-The block is not signed off. The figures in these notes were measured on run 04,
-the first routed database and the first whole sign-off run, unless another run
-is named. Run 04 was built on an earlier and larger outline, and the hand-off
-views of the fixed outline come from the closing ECO's database, so its figures
-replace these when that run is made.
+The figures in these notes were measured on run 06, the eco variant. Run 06
+rebuilt the block from synthesis on the fixed outline, and its detailed route
+ended with no router violation. The ECO stage then closed it on sign-off's
+extraction. Its final database is the one that
+the hand-off views are written from.
+
+The block is not signed off. The whole sign-off run on the eco variant of run
+06 gave SIGNOFF FAIL, with 26 checks passed and two failed. The routing check
+found 6 corner-spacing violations on M3, and the DRC deck found one M3
+corner-to-corner spacing error (rule M3.S.6) at (79.37, 117.24) um, in the 68
+of the die's 338 windows that it ran on. Its slack, clocks, power and IR-drop
+checks passed.
 
 1.1 Outline
 -----------
 
 The outline was fixed at RTL freeze and is derived in the Vendace-MRL
-Specification, section 11.2. Its figures are listed below.
+Specification, section 11.2. Its figures on run 06 are listed below.
 
-==========================  ==============================  ======================
-Item                        Fixed outline                   Run 04
-==========================  ==============================  ======================
-Die, the LEF's SIZE         129.6 by 259.2 um               135.0 by 264.6 um
-Core                        124.2 by 253.8 um               129.6 by 259.2 um
-Margin, every side          2.7 um                          2.7 um
-Rows                        940 rows, 2,300 sites           960 rows, 2,400 sites
-Utilization                 52% (target)                    48.7%
-==========================  ==============================  ======================
+==========================  ==================================================
+Item                        Run 06, eco variant
+==========================  ==================================================
+Die, the LEF's SIZE         129.6 by 259.2 um
+Core                        124.2 by 253.8 um
+Margin, every side          2.7 um
+Rows                        940 rows of 2,300 sites
+Utilization                 52.27% with tap cells (51.80% without), target 52%
+==========================  ==================================================
 
 2 Hand-off views
 ================
@@ -57,8 +64,8 @@ The kit ships no layout for any of the three SRAM masters
 (``fakeregfile_128x64``, ``fakeram7_64x256`` and ``fakeram_256x64``), so the
 GDS holds each as an empty cell at its placements, and the chip must put in the
 layout of the real macro. The per-crossing table of Gray spread and synchronizer
-slack is the Crossing Figures document, which ``make crossing-table`` writes
-from the same database, and run 04's stands with the run 04 record.
+slack is the Vendace-MRL Crossing Table, which ``make crossing-table`` writes
+from the same database with sign-off's extraction. It holds run 06.
 
 2.1 Abstract
 ------------
@@ -80,7 +87,7 @@ driving cells are left out, so that no arc counts a driver that the chip
 replaces with its own. OpenROAD sets the derates aside while it writes a model,
 so the arcs carry no OCV, and the chip's own derates apply to them. A port whose
 paths start or end at an SRAM pin would rest on the SRAMs' typical-only views
-and is marked as an estimate in the model. In run 04 no port's paths do, since
+and is marked as an estimate in the model. In run 06 no port's paths do, since
 every port is registered.
 
 2.3 Constraints
@@ -93,30 +100,31 @@ a number, taken at the register nearest the mean, late for max and early for
 min delays. Each file therefore holds for its own corner, and its header lists
 the arrivals that it added. Times are in ps and capacitances in fF.
 
-2.4 Read-back on run 04
+2.4 Read-back on run 06
 -----------------------
 
-The views were written from the run 04 database and read back as in
-``make views``. The results are listed below.
+The views were written from the final database of run 06, the eco variant, and
+read back by ``make views``. The results are listed below.
 
 ======================  ==========================================================================
-View                    Read-back, run 04
+View                    Read-back, run 06, eco variant
 ======================  ==========================================================================
-GDS                     Top cell ``vendace_mrl`` alone, its extent equal to the die. The only
-                        empty cells are the three SRAM masters, with 8, 2 and 1 placements.
+GDS                     Top cell ``vendace_mrl`` alone, its extent equal to the die, 129.6 by
+                        259.2 um. The only empty cells are the three SRAM masters, with 8, 2
+                        and 1 placements.
 LEF                     SIZE equal to the die. 1,410 signal pins as placed, 813 west, 543 east
-                        and 54 south, 1,356 on M4 and 54 on M5. 6 VDD and 6 VSS straps on M9,
-                        with all 396 bump feed points of each rail on them. Obstructions on
-                        M1 to M8.
+                        and 54 south, 1,356 on M4 and 54 on M5. 11 VDD and 12 VSS straps on
+                        M9, with all 396 bump feed points of each rail on them. Obstructions
+                        on M1 to M8.
 SDC, SPEF, netlist      Read on the netlist with the SPEF of its corner, every one of the 1,410
-                        port slacks came out as the writing session timed it, within 0.001 ps,
+                        port slacks came out as the writing session timed it, within 0.002 ps,
                         in both modes at both corners. Worst setup and hold equal sign-off's:
-                        in func +20.51 and -1.79 ps at SS, +115.76 and -8.95 ps at FF, in
-                        shift +269.59 and -1.79 ps at SS, +415.95 and -8.95 ps at FF.
+                        in func +24.13 and +23.41 ps at SS, +116.30 and +5.35 ps at FF, in
+                        shift +262.06 and +23.41 ps at SS, +415.11 and +5.35 ps at FF.
 Liberty                 Read with the LEF into a wrapper, each model has 1,610 setup arcs
                         (1,616 in shift), 1,604 hold arcs and 1,188 clock-to-output arcs, at
                         least one on every output. At FF each clock's largest clock-to-output
-                        lies below SS's (core_clk 283.2 against 487.3 ps). No port is marked
+                        lies below SS's (core_clk 275.2 against 498.1 ps). No port is marked
                         as an estimate.
 ======================  ==========================================================================
 
@@ -159,57 +167,61 @@ each mode, so they carry no budget.
 The table below gives, for each group of ports in func (the scan ports in
 shift), the least slack that sign-off's constraints leave at the port and the
 arcs of the timing model. Slack includes the 5% OCV derates, and the model's
-arcs do not. All figures are from run 04, in ps.
+arcs do not. All figures are from run 06, the eco variant, in ps.
 
 =================================  ========  ========  =======  ==============================  ==============================
 Ports                              Clock     Setup SS  Hold FF  Model at SS                     Model at FF
 =================================  ========  ========  =======  ==============================  ==============================
-``rx_dataK``, ``rx_validK``,       rx_clkK   +144.3    +504.9   setup -67.8, hold 167.7         setup -40.6, hold 93.6
+``rx_dataK``, ``rx_validK``,       rx_clkK   +145.4    +498.9   setup -67.6, hold 175.7         setup -40.6, hold 100.5
 ``rx_markerK``
-``dfi_rddata``,                    core_clk  +413.0    +11.5    setup -54.3, hold 136.3         setup -60.3, hold 100.8
+``dfi_rddata``,                    core_clk  +386.2    +13.2    setup -35.5, hold 144.6         setup -59.1, hold 105.9
 ``dfi_rddata_valid``
-``ring_in_*``                      ring_clk  +1,415.2  +9.7     setup 367.0, hold 7.5           setup 196.2, hold 11.0
-``rsp_*``                          core_clk  +409.8    +45.8    clock-to-output 353.4 to 487.3  clock-to-output 202.1 to 283.2
-``lnk_*``                          core_clk  +416.3    +54.6    clock-to-output 367.0 to 480.9  clock-to-output 212.7 to 280.6
-``dfi_*`` outputs                  core_clk  +447.8    +39.3    clock-to-output 338.8 to 451.0  clock-to-output 195.2 to 254.6
-``ring_out_*``                     ring_clk  +1,696.0  +46.1    clock-to-output 169.8 to 226.1  clock-to-output 92.4 to 119.4
-``scan_in``, in shift              chain's   +396.8    -9.0     setup 123.9, hold 190.3         setup 84.4, hold 122.3
-``scan_out``, in shift             chain's   +5,414.2  +38.9    clock-to-output 180.0 to 395.2  clock-to-output 107.9 to 243.0
+``ring_in_*``                      ring_clk  +1,488.0  +9.3     setup 301.4, hold 6.2           setup 162.6, hold 10.3
+``rsp_*``                          core_clk  +403.8    +46.4    clock-to-output 357.6 to 498.1  clock-to-output 206.5 to 275.2
+``lnk_*``                          core_clk  +410.0    +58.9    clock-to-output 383.1 to 488.5  clock-to-output 221.3 to 271.2
+``dfi_*`` outputs                  core_clk  +441.4    +35.9    clock-to-output 337.4 to 463.3  clock-to-output 195.4 to 254.0
+``ring_out_*``                     ring_clk  +1,705.4  +42.3    clock-to-output 161.7 to 217.0  clock-to-output 88.4 to 108.9
+``scan_in``, in shift              chain's   +391.0    +12.0    setup 126.8, hold 146.4         setup 83.7, hold 104.1
+``scan_out``, in shift             chain's   +5,379.8  +40.6    clock-to-output 214.8 to 448.6  clock-to-output 119.1 to 258.9
 =================================  ========  ========  =======  ==============================  ==============================
 
 The model columns give the largest setup and hold arc over a group's bits, and
 the range of its clock-to-output arcs, at zero input slew and a 5 fF load. A
 negative setup arc means that the clock reaches the capturing register later
-than the data. The one miss is run 04's hold miss at ``scan_in[2]``, which the
-closing ECO repairs.
+than the data. Every group meets its budget in both modes.
 
 4 Clocks
 ========
 
 The block takes six clocks, none of them divided or generated inside. The
-arrival of each at the block's registers is listed below, on run 04 with
-sign-off's extraction and 5% OCV. The latest arrival is the late arrival of the
-last register, the earliest the early arrival of the first, and the mean is the
-arrival that the port budgets count from. SRAM clock pins are not counted.
+arrival of each at the block's registers is listed below, from the project's
+clock report on run 06, the eco variant, with sign-off's extraction. The latest
+arrival is the late arrival of the last register and the earliest the early
+arrival of the first, both with 5% OCV. The mean is taken without derates and
+is the arrival that the port budgets count from. SRAM clock pins are not
+counted.
 
 ===========  =========  ==========================  ==========================
 Clock        Registers  SS latest, mean, earliest   FF latest, mean, earliest
 ===========  =========  ==========================  ==========================
-core_clk     9,109      292.7, 255.0, 227.1 ps      180.4, 149.4, 132.6 ps
-rx_clk0      923        178.8, 157.7, 138.4 ps      99.2, 87.9, 77.7 ps
-rx_clk1      923        177.3, 157.0, 136.7 ps      99.4, 87.8, 77.0 ps
-rx_clk2      923        197.9, 172.2, 150.5 ps      109.2, 96.9, 85.6 ps
-rx_clk3      923        187.9, 165.8, 145.6 ps      105.4, 92.7, 81.9 ps
-ring_clk     75         72.2, 64.0, 55.1 ps         43.3, 38.1, 32.2 ps
+core_clk     9,107      309.4, 267.2, 229.1 ps      187.5, 156.0, 132.6 ps
+rx_clk0      923        180.1, 166.4, 139.0 ps      100.3, 91.7, 78.2 ps
+rx_clk1      923        197.7, 173.8, 140.5 ps      109.3, 96.7, 78.4 ps
+rx_clk2      923        201.2, 168.1, 135.7 ps      113.9, 93.7, 76.8 ps
+rx_clk3      923        184.4, 168.4, 141.6 ps      105.3, 93.2, 78.9 ps
+ring_clk     75         70.9, 65.4, 53.8 ps         42.2, 38.1, 30.7 ps
 ===========  =========  ==========================  ==========================
 
-Without OCV, the project's clock report on run 04 read a core_clk skew of
-30.7 ps at SS and 28.1 ps at FF, and 15.9 to 17.4 ps for the rx clocks at SS.
-The 19 SRAM clock pins arrived 2.6 to 12.3 ps after the registers' mean at
-SS.
+With OCV, and with credit for the late and early difference of the trunk
+buffer that every register shares (7.0 ps at SS, 3.6 ps at FF), the core_clk
+skew over the registers and the 19 SRAM clock pins was 73.3 ps at SS and
+51.3 ps at FF. The rx clocks' skew
+was 41.0 to 65.5 ps at SS and 22.1 to 37.0 ps at FF. Without OCV, the core_clk
+skew was 44.3 ps at SS and 34.8 ps at FF. The SRAM clock pins arrived between
+8.4 ps before and 19.1 ps after the registers' mean at SS.
 
 The limit is 350 ps of insertion and 80 ps of skew for core_clk and each
-rx_clkK. core_clk is shared with the channel controller and the transmit
+rx_clkK, and run 06 is within both at SS and FF. core_clk is shared with the channel controller and the transmit
 adapter, whose interface flops must be clocked at this block's mean core_clk
 arrival, since the port budgets count from it. The timing models carry each
 clock's insertion, and the constraints views the mean arrival that they used.
@@ -306,42 +318,41 @@ Feed points per rail            396
 
 A pitch this fine needs fine-pitch micro-bumps or hybrid bonding. The block's
 static drop is held to 2% per rail (14 mV at 0.7 V) with the bumps as ideal
-sources. Drops in the chip's grid, the bumps and the package come on top, so the
-chip's budget must leave the block this share.
+sources. Drops in the chip's grid, the bumps and the package come on top, so
+the chip's budget must leave the block this share. On run 06, the abstract's
+read-back found all 396 feed points of each rail on its M9 straps.
 
 6.2 Power and drop
 ------------------
 
-Run 04 drew 115.0 mW at TT on the testbench's sustained workload, as sign-off's
-power check reports it. Of that, 88.6 mW is in the SRAM macros, 8.4 mW in the
-clock tree and 1.5 mW is leakage. The SRAM share rests on their typical-only
-views and is an estimate. The IR check takes 4 mW per register file and 3 mW
-per single-port macro beside Liberty.
+Run 06, the eco variant, drew 115.1 mW at TT on the testbench's sustained
+workload, as sign-off's power check reports it. Of that, 88.6 mW is in the
+SRAM macros, 8.4 mW in the clock tree and 1.5 mW is leakage. The SRAM share
+rests on their typical-only views and is an estimate. The IR check takes 4 mW
+per register file and 3 mW per single-port macro beside Liberty.
 
-Run 04 had the earlier grid, with M7 to M9 at 21.6 um. The drop of that grid
-and of the grid now in the flow, judged on the run 04 database with sign-off's
-IR check, is listed below. The grid now in the flow has not been routed yet.
+The static drop that sign-off's IR check found on run 06, the eco variant, is
+listed below. The limit is 2% on each rail.
 
-=====================================================  ==========  ==========
-Grid, run 04 database                                  VDD drop    VSS drop
-=====================================================  ==========  ==========
-Run 04 grid, one feed point a bump                     12.2%       10.3%
-Run 04 grid, 16 um pads                                5.0%        4.5%
-M5 and M6 at 2.7 um, M7 to M9 at 10.8 um, 16 um pads   1.58%       1.35%
-=====================================================  ==========  ==========
+======  ==================  =============================================
+Rail    Drop                Worst point
+======  ==================  =============================================
+VDD     1.68%, 11.8 mV      reorder buffer, lane 0 high macro
+VSS     1.80%, 12.6 mV      reorder buffer, lane 2 high macro
+======  ==================  =============================================
 
 7 Scan
 ======
 
 The block has 16 scan chains, stitched by the flow after placement. No chain
 crosses a clock domain, and ``scan_in[i]`` and ``scan_out[i]`` belong to chain
-i. The chains of run 04 are listed below.
+i. The chains of run 06, the eco variant, are listed below.
 
 =========  ==========  ============================
-Chains     Clock       Flops a chain, run 04
+Chains     Clock       Flops a chain, run 06
 =========  ==========  ============================
 0          core_clk    845
-1 to 10    core_clk    826 to 828
+1 to 10    core_clk    825 to 827
 11 to 14   rx_clk0 to  921
            rx_clk3
 15         ring_clk    73
@@ -354,23 +365,27 @@ passes each reset port around its synchronizer, so the tester controls the
 resets and must hold them inactive while it shifts. Both are 0 in func. The
 longest chain sets the shift of one load to 921 cycles, 9.21 us. The two
 asynchronous flops of each reset synchronizer are the only flops outside the
-chains. A flush of all 16 chains passed on the run 04 netlist.
+chains. A flush of all 16 chains passed on the run 06 eco database, and the
+four-state simulation of its netlist found no control output unknown in the 400
+cycles after reset.
 
 8 Estimates and open items
 ==========================
 
-The figures below are estimates or not yet measured on the hand-off database.
+The figures below are estimates, and the items after them are open or were not
+checked on the hand-off database.
 
 * Every timing figure of a path that starts or ends at an SRAM rests on the
   SRAMs' typical-only views, which the constraints derate by 10% instead of
   5%. No port's path does.
-* The SRAMs' power, and so the block's 115.0 mW, rests on the same views.
-* Run 04 missed hold by 9.0 ps at FF from ``scan_in[2]`` to a synchronizer's
-  scan input, and left the test_mode net over its slew limit and 11 scan
-  outputs without a port buffer. The flow and the closing ECO repair these, and
-  their result has not been signed off.
-* The grid and bump plan of section 6 met the drop limit only in a trial on the
-  run 04 database.
-* Insertion, port slacks, read-back figures and the chain lengths are of run 04,
-  on the earlier outline. No routed run has the fixed outline yet, and run 06
-  is the first on it.
+* The SRAMs' power, and so the block's 115.1 mW and the drop of section 6.2,
+  rest on the same views.
+* The 6 corner-spacing violations on M3 that sign-off's routing check found on
+  run 06, and the one M3.S.6 error of its DRC deck, are not repaired. The deck
+  ran on 68 of the die's 338 windows, so the rest of the layout has not been
+  checked by it.
+* LVS traced the GDS's metal and vias to the cells' pins, since ASAP7 has no
+  LVS deck, and no device was extracted.
+* Run 06 was built stage by stage with the stage commands of ``make signoff``.
+  One ``make signoff`` from a clean checkout in a single invocation has not
+  been run.

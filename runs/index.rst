@@ -18,6 +18,7 @@ Run                    Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Over
 03 full flow           global route        +5.8      0           +10.0      0         open   16,371
 04 route and sign-off  final, GDS          +20.5     0           -9.0       0         0      16,371
 05 frozen outline      global route        +1.5      0           +10.0      0         n/a    16,541
+06 2:1 die, ECO        sign-off, eco       +24.1     0           +5.3       0         0      16,478
 =====================  ==================  ========  ==========  =========  ========  =====  ==========
 
 Run 01 timed ideal clocks. Run 02 was stopped during hold repair, with its
@@ -26,7 +27,9 @@ hold slack sits at the flow's 10 ps hold margin. Run 04 routed the run 03
 database and is listed with sign-off's figures on the extracted layout, with
 5% OCV (setup at SS, hold at FF, TNS of setup; DRC is the router's count and
 sign-off's DRC found no error beyond the stock markers). Run 05 is the first
-run on the frozen outline and stopped at global route.
+run on the frozen outline and stopped at global route. Run 06 is the first on
+the 2:1 die, rebuilt from synthesis, and is listed with sign-off's figures on
+the closing ECO's database (eco variant).
 
 ``runs/signoff.csv`` holds the figures of record, written by
-``signoff run --record`` in the whole sign-off run of run 04.
+``signoff run --record`` in the whole sign-off run of run 06.

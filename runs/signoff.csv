@@ -2,16 +2,16 @@ name,figure,value
 vendace_mrl,bench_cycles_per_completion,3.59
 vendace_mrl,bench_ingress_latency_cycles,12
 vendace_mrl,bench_read_to_response_cycles,5
-vendace_mrl,cell_area_um2,10151
-vendace_mrl,core_area_um2,33592.3
-vendace_mrl,die_area_um2,35721
+vendace_mrl,cell_area_um2,10266.8
+vendace_mrl,core_area_um2,31522
+vendace_mrl,die_area_um2,33592.3
 vendace_mrl,excepted_endpoints,2796
 vendace_mrl,exceptions,36
-vendace_mrl,hold_slack_ns,-0.008955
+vendace_mrl,hold_slack_ns,0.005347
 vendace_mrl,max_delays_ns,1.5
 vendace_mrl,period_ns,1.111
-vendace_mrl,power_mw,114.965
-vendace_mrl,setup_slack_ns,0.02051
-vendace_mrl,synth_cells,61798
-vendace_mrl,timed_endpoints,55182
-vendace_mrl,wire_length_um,505016
+vendace_mrl,power_mw,115.124
+vendace_mrl,setup_slack_ns,0.024133
+vendace_mrl,synth_cells,63555
+vendace_mrl,timed_endpoints,55174
+vendace_mrl,wire_length_um,514979
