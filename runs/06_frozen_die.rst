@@ -243,7 +243,32 @@ reads 108 to 117 ps. The Gray arrivals of runs 03 and 04 (34.6 to 42.2 ps)
 were counted from the launching flop's output, and clock-to-output is
 included from this run on.
 
-7. Open and not checked
+7. Release run and views
+========================
+
+``signoff run --release`` on the same database, beside the recorded run, gave
+SIGNOFF FAIL with 27 checks passed, ``record`` among them, and the same two
+failed. ``make views-only`` built and read back every hand-off view from the
+ECO's database in the same hour. The stages took the times below, at 8
+threads for the flow and with other work beside the sign-off runs.
+
+==============================================  ==========
+Stage                                           Minutes
+==============================================  ==========
+synthesis                                       8
+floorplan and placement                         33
+clock tree and repair (second attempt)          22
+global route and repair                         12
+detailed route and fill                         121
+final report and GDS                            16
+ECO (extraction, repairs, route, report, GDS)   46
+sign-off run, recorded                          51
+sign-off run, release                           66
+views with their read-back                      28
+own checks                                      16
+==============================================  ==========
+
+8. Open and not checked
 =======================
 
 * Run 06 was built stage by stage with the commands of ``make signoff``, in a

@@ -13,42 +13,40 @@ OpenROAD-flow-scripts.
 
 ![Layout of vendace_mrl](doc/layout.png)
 
-The picture shows the final GDS of run 04 (`scripts/layout_picture.py`): the write buffer's two macros stacked at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, with the receive slices along the west edge and the DFI registers along the east.
+The picture shows the final GDS of run 06, the eco variant (`scripts/layout_picture.py`): the write buffer's two macros stacked at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, with the receive slices along the west edge and the DFI registers along the east.
 
-**Status: not signed off.** Run 04 (`runs/04_route_final.rst`) routed the run 03 database with no violation and made the first GDS and the first whole `signoff run`: SIGNOFF FAIL, with 24 checks passed (DRC, LVS, routing, crossings, clocks, power, gate-level simulation and the rest), failed `ir` (12.2% drop against 2%), `slack` (one scan-input hold endpoint at -9.0 ps) and `electrical` (the test_mode net's slew and 11 unbuffered scan outputs), and open `rtl` (register arrays unpaired). Each miss stands in `signoff/pending` with its figure and fix. The synthesis, test_mode and scan-output fixes are in the flow, and the RTL comparison passes on the run 05 global-route netlist. The hold, slew and scan-output misses have an ECO stage on the routed database (`make eco`), which was started on run 04 but whose incremental route had not finished at this writing, so its result is not signed off. The power grid has been made denser, which met the drop limit in a trial on the run 04 database (1.58%), and no routed run has it yet. The RTL is frozen, and the outline is fixed at 52% (core 125.712 by 251.37 um, specification section 11.2). Run 05 on that outline reached global route with setup and hold met and 52.3% utilization; it has not been routed yet.
+**Release 1.0. Status: not signed off.** Run 06 (`runs/06_frozen_die.rst`) rebuilt the block from synthesis on the fixed die of 129.6 by 259.2 um, routed it with no violation and closed its hold and slew misses with the ECO stage on sign-off's extraction. The whole `signoff run -D variant=eco --record` on the ECO's database, at commit 68ab0ef, gave **SIGNOFF FAIL**: 26 checks passed, among them slack, electrical, ir, rtl, clocks, crossings, lvs, power and the function checks, and two failed. `routing` found six corner-spacing conflicts on M3, all on nets that the ECO rerouted, against wires that its route held fixed, and `drc` found one M3.S.6 corner-to-corner marker at one of the same places. `signoff run --release` on the same database gave **SIGNOFF FAIL** as well (27 passed, with `record`; the same two failed). Both misses stand in `signoff/pending` with their cause. The project's own checks pass on the same database. Release 1.0 is the hand-off of this database, which is the best routed one and is not signed off. The figures below come from the run at commit 68ab0ef; every flow stage's inputs are the same at that commit as when each stage ran. Run 06 was built stage by stage in a clean checkout with an empty build folder, with the stage commands of `make signoff`; one `make signoff` from a clean checkout in a single invocation has not been run.
 
 ## Targets and results
 
-The table gives each target of the specification with the figure measured and
-the run that gave it. Timing figures are at the slow corner (SS, 0.63 V, 100 C)
-with 5% OCV unless stated. Figures that rest on the SRAMs' typical-only views
-are estimates.
+The table gives each target of the specification with the figure measured on run 06 and the check that measured it. Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Figures that rest on the SRAMs' typical-only views are estimates.
 
-| Target | Specification | Measured | Run or check |
+| Target | Specification | Measured, run 06 | Check |
 |---|---|---|---|
-| Setup, both modes, SS | slack at least 0 at 1.111 ns (core), 1.25 ns (rx), 4 ns (ring), 3% uncertainty, 5% OCV | func +20.5 ps, shift +269.6 ps; met at TT and FF too | run 04, `signoff` slack, extracted |
-| Hold, both modes, FF | slack at least 0, 10 ps uncertainty | -9.0 ps on one endpoint (scan_in[2] to a synchronizer's scan input), -1.8 ps at SS (miss) | same |
-| Port budgets | slices 60 to 450 ps at the pin; rsp, lnk and DFI out 400 ps; DFI in 445 ps; ring 2.0 ns | written as specified; `sdc`, `constrained`, `exceptions` and `clocks` pass | run 04, `signoff` |
-| core_clk insertion and skew | at most 350 ps and 80 ps | 278.8 ps and 30.7 ps at SS, 171.8 ps and 28.1 ps at FF (no OCV) | `scripts/clock_report.tcl`, run 04 final |
-| rx_clk insertion and skew | at most 350 ps and 80 ps | 168.9 to 188.5 ps, skew 15.9 to 17.4 ps at SS | same |
-| SRAM clock pins | slew at most 60 ps (TT), near the registers' mean | 42.6 to 43.3 ps; 0.5 to 9.9 ps after the mean at SS | same |
-| Gray pointer bits | each under 500 ps, spread within 100 ps | worst 42.2 ps, spread 30.2 ps | `scripts/crossing_report.tcl`, run 04 final (`runs/04_crossings.rst`) |
-| Synchronizer first-to-second slack | at least 70% of the capturing period | worst 877 ps against 778 (core), 1,099 against 875 (rx), 3,766 against 2,800 (ring) | same |
-| SLVT share | at most 28% of cells | 9.7% | `scripts/vt_share.tcl`, run 04 final |
-| Utilization | 52% | 48.7% on the run 03 core (miss); 52.3% on the frozen outline at global route | `scripts/utilization.tcl`, run 04 final and run 05 |
-| Outline | twice as tall as wide, fixed at RTL freeze | core 125.712 by 251.37 um (2.000), from run 05 on | `flow/config.mk`, specification 11.2 |
-| Routing layers | M1 to M7 for signals | M2 to M7; 0 router violations; `routing` passes | run 04 |
-| DRC, LVS | no error beyond a stock block's | `drc` and `lvs` pass (LVS traces pins only: ASAP7 has no LVS deck) | run 04, `signoff` |
-| Static IR drop | 2% per rail with 3 mW a single-port and 4 mW a two-port macro | 12.2% VDD, 10.3% VSS (miss); 1.58% and 1.35% with the denser grid and 16 um pads now in the flow | run 04, `signoff` ir, and a trial on the run 04 database |
-| Power | reported | 115.0 mW at TT on the workload, 88.6 mW of it macros | run 04, `signoff` power |
+| Setup, both modes | slack at least 0 at 1.111 ns (core), 1.25 ns (rx), 4 ns (ring), 3% uncertainty, 5% OCV | func +24.1 ps, shift +262.1 ps at SS; met at TT and FF | `signoff` slack |
+| Hold, both modes | slack at least 0 at FF, 10 ps uncertainty | +5.3 ps at FF, +23.4 ps at SS, both modes | `signoff` slack |
+| Port budgets | slices 60 to 450 ps at the pin; rsp, lnk and DFI out 400 ps; DFI in 445 ps; ring 2.0 ns | written as specified; `sdc`, `constrained`, `exceptions` and `clocks` pass | `signoff` |
+| core_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 309.4 ps and 73.3 ps with OCV (294.6 and 44.3 ps without) | `scripts/clock_report.tcl` |
+| rx_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 180.1 to 201.2 ps, skew 41.0 to 65.5 ps with OCV | same |
+| SRAM clock pins | slew at most 60 ps (TT), near the registers' mean | 42.4 to 45.0 ps; skew with the core registers 73.3 ps with OCV | same |
+| Gray pointer bits | each under 500 ps, spread within 100 ps | worst 130.7 ps, spread 54.8 (117.0 without the credit for the clock buffers that two bits share) ps at SS with OCV | `scripts/crossing_report.tcl`, `doc/crossings.rst` |
+| Synchronizer first-to-second slack | at least 70% of the capturing period | worst 912.5 ps against 778 (core), 1,101.4 against 875 (rx), 3,773.4 against 2,800 (ring) | same |
+| SLVT share | at most 28% of cells | 6.26% of cells | `scripts/vt_share.tcl` |
+| Utilization | 52% within 2 points | 52.27% (cells, taps and macros over the core) | `scripts/utilization.tcl` |
+| Outline | twice as tall as wide, fixed at RTL freeze | die 129.6 by 259.2 um (2.000), core 124.2 by 253.8 um; `die_area_um2` goal 33,592 um2, passes | `flow/config.mk`, specification 11.2, `signoff` goals |
+| Routing layers | M1 to M7 for signals | M2 to M7; the flow's router left 0 violations, and `routing` fails on six corner-spacing conflicts on M3 that the ECO's route left (miss) | `signoff` routing |
+| DRC, LVS | no error beyond a stock block's | `lvs` passes (it traces pins only: ASAP7 has no LVS deck); `drc` fails on one M3.S.6 corner-to-corner marker (20 nm) at (79.37, 117.24) um, on a net that the ECO rerouted, in the 68 of 338 windows that the deck ran (miss) | `signoff` drc, lvs |
+| Static IR drop | 2% per rail with 3 mW a single-port and 4 mW a two-port macro | 1.68% on VDD, 1.80% on VSS (SRAM power from the specification's figures, an estimate) | `signoff` ir |
+| Power | reported | 115.1 mW at TT on the workload, 88.6 mW of it macros (estimate) | `signoff` power |
+| Electrical | slew, capacitance and fanout limits; a buffer at every port | no slew, capacitance or fanout violator in either mode at any corner; a buffer at every port | `signoff` electrical |
 | Throughput | one completion per 4.0 cycles on random reads | 3.59 cycles (6,144 reads) | bench workload run |
 | Read data to response | at most 6 cycles | 5 cycles in every run that measures it | bench |
 | Ingress | at most 8 cycles (pipeline latency) | RTL assertion held in all twelve runs; 12 cycles port to port | bench ingress_latency run |
-| Size | about 50,000 cells planned; ceiling 100,000 | 61,809 synthesized (run 03 and 04), 66,907 after repair and tree; 63,555 synthesized in run 05 | runs 03 to 05 |
-| Scan | 16 chains, none crossing a domain, about 1,000 flops at most | 16 chains, longest 921 flops; flush of all chains passes | `tests/run_scan_flush.sh`, run 04 final |
-| Reset, four-state | no control output unknown after reset | passes on the final netlist | `tests/run_four_state.sh`, run 04 final |
-| Function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | all twelve runs pass on RTL and both netlists; 99.3% lines, 97.9% branches; mutants 86.7% and 95% | run 04, `signoff` |
-| Equivalence | final netlist equal to the synthesized one, and matching the RTL | `equiv` passes; `rtl` open on run 04 (unpaired arrays), passes on the run 05 global-route netlist | runs 04 and 05 |
+| Size | about 50,000 cells planned; ceiling 100,000 | 63,566 synthesized, 68,876 placed after the tree and repairs (taps and fill apart) | `signoff` size |
+| Scan | 16 chains, none crossing a domain, about 1,000 flops at most | 16 chains, longest 921 flops; flush of all chains passes | `tests/run_scan_flush.sh` |
+| Reset, four-state | no control output unknown after reset | passes on the final netlist | `tests/run_four_state.sh` |
+| Function | bench, coverage 90%, mutants 26 of 30 and 14 of 20 | all twelve runs pass on RTL and on both netlists from four starts; 99.3% lines, 97.9% branches; mutants 86.7% (26 of 30) and 100% (20 of 20) | `signoff` bench, gatesim, coverage, mutants |
+| Equivalence | final netlist equal to the synthesized one, and matching the RTL | `equiv` and `rtl` pass; 32 CRC-state registers of 40,998 compare points rest on random cycles, not proof | `signoff` equiv, rtl |
 
 The mutant check leaves four survivors in its general draw, each an equivalent mutant that changes no state ever read (Vendace-MRL Design Review, section 4): a constant bit in the write-buffer slot of read commands and in the ROB slot stored for writes (fields that nothing reads for that kind of request), the ROB's low-half ready bit also set by the high-half write (already set at every such write, since the DFI interface labels the halves itself and releases a slot only after its high half), and a ROB register-file read enable stuck at 1 (extra reads that no output uses). The control-draw survivor, in the write-data slot line, is now caught by the write_collide run at the longest write latency.
 
@@ -60,15 +58,16 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make bench` | Builds the testbench with Verilator and runs its twelve runs |
 | `make model` | Runs the two Murphi models and their broken variants (rumur, outside CI) |
 | `make synth`, `place`, `cts`, `route`, `final` | Flow stages; each reruns when the content of its inputs changes |
-| `make eco` | The closing ECO on the routed database: hold, slew and scan-output repairs judged on sign-off's extraction, incremental routing, and the eco variant's final database and GDS |
-| `make views` | Hand-off views into `build/views`: GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make eco` | The closing ECO on the routed database: each mode timed at each corner as sign-off times it, slew, setup, hold and scan-output repairs on sign-off's extraction, only the changed nets rerouted, and the eco variant's final database and GDS |
+| `make views` | Hand-off views into `build/views`: GDS, LEF, Liberty and stand-alone SDC of each mode at SS and FF, netlist and SPEF, each read back by the tool that uses it |
+| `make own-checks` | The project's own checks on the final database: clock insertion and skew, crossings, SLVT share, utilization, scan flush and four-state reset |
+| `make crossing-table CROSSING_RUN=...` | Writes `doc/crossings.rst` from the final database with sign-off's extraction |
 | `make signoff` | Rebuilds the level to GDS from a clean checkout, runs `signoff run signoff/vendace_mrl.toml` and the project's own checks (`make own-checks`) |
 
-CI aims at 20 minutes. On a clean checkout with an empty HOME it took 20.4
-minutes (1,222 s) with a detailed route running beside it: the function checks
-take about 10 minutes and the flow through global placement about 20, side by
-side, on 8 cores. CI places without the timing- and routability-driven
-passes.
+CI aims at 20 minutes. On a clean checkout of commit 68ab0ef with an empty HOME it
+took 16.6 minutes (995 s), with two whole sign-off runs beside it: the function
+checks and the flow through global placement run side by side. CI places
+without the timing- and routability-driven passes.
 
 The project needs these installed tools: the `signoff` command, which is the
 project's sign-off and the only judge of it (only SIGNOFF PASS is signed off),
@@ -90,14 +89,14 @@ the pins to the ACT on the DFI).
 ## Power feed assumption
 
 Static IR drop is judged with the supplies fed at a power-bump array over the
-block, not over every top strap: one bump every 21.6 um, VDD and VSS
-alternating, each a 16 um pad that feeds its own M9 strap along its length (66
-bumps on the frozen outline). `scripts/bump_sources.py` writes the feed points
-into `signoff/vendace_mrl_bumps.toml`. The chip's bump plan must give at least
-this density and pad size over the block. Run 04 fed each bump at one point
-and missed the 2% limit (12.2%). The grid was then made denser, which met the
-limit in a trial on the run 04 database (1.58%), and it is the flow's grid
-from the next routed run on (`runs/04_route_final.rst`, section 5).
+block, not over every top strap: one bump every 21.6 um on the die's own grid
+(6 columns by 12 rows, 72 bumps, 36 a rail), VDD and VSS alternating, each a
+16 um pad that feeds its M9 strap along its length. `scripts/bump_sources.py`
+writes the feed points into `signoff/vendace_mrl_bumps.toml`. The chip's bump
+plan must give at least this density and pad size over the block (Vendace-MRL
+Integration Notes, section 6). Run 04 fed each bump at one point on a sparser
+grid and dropped 12.2%; run 06, with the pads and the denser grid, drops
+1.68% on VDD and 1.80% on VSS.
 
 ## Documents
 
@@ -105,7 +104,8 @@ from the next routed run on (`runs/04_route_final.rst`, section 5).
 |---|---|
 | `doc/specification.rst` | The specification, with the floorplan and clocking derived |
 | `doc/interface.rst` | Ports, registers, link and DFI timing, and the outcome wherever requests meet on one resource |
-| `doc/integration.rst` | Integration notes for the chip |
+| `doc/integration.rst` | Integration notes for the chip, with the hand-off views |
+| `doc/crossings.rst` | Per-crossing table of Gray spread and synchronizer slack, generated by `make crossing-table` |
 | `doc/design_review.rst` | Review findings, their fixes and the test or run that covers each |
 | `doc/models.rst` | The Murphi models, what they cover and found |
 | `runs/index.rst` | The table of flow runs and a record of each that decided something |
