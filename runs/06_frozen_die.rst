@@ -182,9 +182,10 @@ rerouted (``_041087_``, the repaired slew net, in four, and ``net13645``, a
 new buffer's net, in two) and a wire that the ECO's route held fixed. The
 route holds the window's other nets as special wires, and the router does
 not apply its corner-spacing rule between its new wires and special ones, so
-it reported no violation in the copy. The DRC marker is one of the six. The
-base route had none, and sign-off's routing check passed the base route of
-run 04. The fix is in the ECO's route (hold the neighbours as ordinary
+it reported no violation in the copy. The DRC marker is one of the six. Sign-off's
+routing and drc checks, run alone on the base variant of this run (``--only
+routing,drc``), both passed there, so the conflicts and the marker come from
+the ECO's route. The fix is in the ECO's route (hold the neighbours as ordinary
 fixed nets) or ahead of it: every ECO repair of this run was a slew miss of
 at most 4.5 ps or a hold repair at FF, which a slew margin in the flow's
 repairs would leave to no ECO at all.
