@@ -41,11 +41,13 @@ gray:
 # -----------------------------------------------------------------------------
 
 # The sign-off run reads the closing ECO's result and writes its figures to
-# runs/signoff.csv. The project's own checks run after the command whatever
-# its verdict, and the target fails if either failed.
+# runs/signoff.csv. The project's own checks run beside it, on the ECO's own
+# final extraction (the same rules and database as sign-off's), and the
+# target fails if either failed.
 signoff: eco
-	signoff run $(SIGNOFF) -D variant=eco --record; status=$$?; \
-	    $(MAKE) own-checks RESULTS=$(ECO_RESULTS) && exit $$status
+	signoff run $(SIGNOFF) -D variant=eco --record & pid=$$!; \
+	$(MAKE) own-checks RESULTS=$(ECO_RESULTS) CHECK_SPEF=$(ECO_RESULTS)/6_final.spef; own=$$?; \
+	wait $$pid; status=$$?; [ $$status -eq 0 ] && exit $$own; exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

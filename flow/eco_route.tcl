@@ -6,9 +6,16 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # On the repaired database itself, the router takes every net's guides, finds
 # pin access for every cell and may move wires that the repairs did not touch.
-# It works here on a copy read from DEF instead, in which every kept net is
-# special, with its shapes as special wires, and cells and wires away from the
-# nets to be routed are left out. The new wires are then copied back by name.
+# It works here on a copy read from DEF instead, in which every kept net's
+# wire is FIXED, and cells and wires away from the nets to be routed are left
+# out. The new wires are then copied back by name.
+#
+# The router rips up no FIXED net, but checks its new wires against them with
+# every rule. Run 06 held the kept nets as special wires instead, and the
+# router did not apply the M3 corner spacing between those and its new wires:
+# sign-off found six conflicts on the rerouted nets. The changed nets are
+# written to ECO_NETS, and flow/eco_check.tcl checks the spliced database
+# around them.
 
 set start_time [clock seconds]
 
@@ -67,8 +74,40 @@ puts "Changed nets: [dict size $changed], new, resized or moved cells: [llength 
 # Copy for routing
 # ------------------------------------------------------------------------------
 
+proc write_nets {names} {
+    set stream [open $::env(RESULTS_DIR)/$::env(ECO_NETS) w]
+    puts $stream [join [lsort $names] \n]
+    close $stream
+}
+
+if {![dict size $changed] && ![llength $touched]} {
+    puts "Nothing to route: the repaired database is the result"
+    write_nets {}
+    odb::write_db $repaired $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+    exit
+}
+
+# Every regular net's wire is written FIXED in the copy. The changed nets lose
+# theirs below, and are routed again.
 set def_file $::env(RESULTS_DIR)/6_eco_route.def
 odb::write_def $repaired_block $def_file
+set stream [open $def_file]
+set text   [read $stream]
+close $stream
+set first  [string first "\nNETS " $text]
+set last   [string first "\nEND NETS" $text $first]
+if {$first < 0 || $last < 0} {
+    utl::error FLW 965 "No NETS section in $def_file"
+}
+set nets   [string range $text $first $last]
+set routed [regexp -all {\+ ROUTED } $nets]
+set stream [open $def_file w]
+puts -nonewline $stream [string range $text 0 [expr {$first - 1}]]
+puts -nonewline $stream [string map {"+ ROUTED " "+ FIXED "} $nets]
+puts -nonewline $stream [string range $text [expr {$last + 1}] end]
+close $stream
+unset text nets
+puts "Regular wires made FIXED in the copy: $routed"
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -196,9 +235,13 @@ foreach net $signal_nets {
     }
 }
 
+write_nets [dict keys $changed]
+
 # The nets to be routed get their global routes first. Everything within
 # 2 um of those routes and of the changed cells is kept, and the new wires
 # must stay 1.5 um inside that window.
+# The global router skips special nets, so the kept ones are special until
+# their wires are chosen below.
 foreach net $signal_nets {
     if {[dict exists $changed [$net getName]]} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -229,29 +272,26 @@ dict for {name flag} $changed {
 set window_bins [file_boxes $windows]
 set inner_bins  [file_boxes $inner]
 
-# Kept nets
+# Kept nets: one with a shape in a window keeps its whole FIXED wire and is
+# a regular net again; the others lose their wires and stay special, which
+# the router passes by.
 set kept 0
 foreach net $signal_nets {
     set wire [$net getWire]
     if {[dict exists $changed [$net getName]] || $wire eq "NULL"} continue
-    set shapes {}
+    set inside 0
     foreach item [wire_shapes $wire] {
         if {[overlaps $window_bins {*}[lrange $item end-3 end]]} {
-            lappend shapes $item
+            set inside 1
+            break
         }
     }
-    odb::dbWire_destroy $wire
-    if {![llength $shapes]} continue
-    set special [odb::dbSWire_create $net ROUTED]
-    foreach item $shapes {
-        lassign $item kind object x y
-        if {$kind eq "via"} {
-            odb::dbSBox_create $special $object $x $y NONE
-        } else {
-            odb::dbSBox_create $special $object {*}[lrange $item 2 end] NONE
-        }
+    if {$inside} {
+        $net clearSpecial
+        incr kept
+    } else {
+        odb::dbWire_destroy $wire
     }
-    incr kept
 }
 
 # Supply shapes, cells and fill outside the windows
@@ -283,8 +323,27 @@ detailed_route \
     -output_drc $drc_report \
     -droute_end_iter 64 \
     -verbose 1
-if {[file size $drc_report] > 0} {
-    utl::error FLW 964 "The new wires leave routing violations: $drc_report"
+# Markers between kept wires alone stay in the copy, where cells and wires
+# were left out; only those on a routed net count.
+set markers 0
+set ours    0
+set stream  [open $drc_report]
+while {[gets $stream line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+        incr markers
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+            if {[string match net:* $source] && [dict exists $changed [string range $source 4 end]]} {
+                incr ours
+                break
+            }
+        }
+    }
+}
+close $stream
+puts "Markers in the copy: $markers, on routed nets: $ours"
+if {$ours} {
+    utl::error FLW 964 "The new wires leave $ours routing violations: $drc_report"
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log

@@ -230,7 +230,7 @@ ECO_LOGS         = $(WORK_HOME)/logs/asap7/vendace_mrl/eco
 ECO_LIBRARIES    = $(WORK_HOME)/objects/asap7/vendace_mrl/eco/liberty
 ECO_EXTRACTION   = $(PROJECT_ROOT)/build/signoff/eco_extraction
 ECO_SCRIPTS      = $(addprefix $(PROJECT_ROOT)/flow/, \
-                   eco.tcl eco_load.tcl eco_constraints.tcl eco_timing.tcl eco_route.tcl)
+                   eco.tcl eco_load.tcl eco_constraints.tcl eco_timing.tcl eco_route.tcl eco_check.tcl)
 ECO_SDCS         = $(PROJECT_ROOT)/constraints/vendace_mrl_func.sdc \
                    $(PROJECT_ROOT)/constraints/vendace_mrl_shift.sdc
 ECO_SETUP_MARGIN = 0
@@ -280,7 +280,10 @@ $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash $(STAMP_DIR)/final.done
 	    ECO_SPEF_SLOW=$(ECO_EXTRACTION)/parasitics/SS.spef ECO_SPEF_FAST=$(ECO_EXTRACTION)/parasitics/FF.spef \
 	    ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	$(ECO_RUN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
-	    ECO_ORIGINAL=6_eco_start.odb ECO_REPAIRED=6_eco_repaired.odb ECO_OUTPUT=6_1_fill.odb
+	    ECO_ORIGINAL=6_eco_start.odb ECO_REPAIRED=6_eco_repaired.odb ECO_OUTPUT=6_1_fill.odb \
+	    ECO_NETS=6_eco_nets.txt
+	$(ECO_RUN) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/eco_check.tcl RUN_LOG_NAME_STEM=6_eco_check \
+	    ECO_DATABASE=6_1_fill.odb ECO_NETS=6_eco_nets.txt
 	cp $(ECO_RESULTS)/6_eco_repaired.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	$(ECO_RUN) do-6_report
 	$(call eco_timing,after,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef)
