@@ -19,6 +19,7 @@ Run                    Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Over
 04 route and sign-off  final, GDS          +20.5     0           -9.0       0         0      16,371
 05 frozen outline      global route        +1.5      0           +10.0      0         n/a    16,541
 06 2:1 die, ECO        sign-off, eco       +24.1     0           +5.3       0         0      16,478
+07 clean make signoff  ECO, eco            +24.1     0           +5.3       0         0      16,478
 =====================  ==================  ========  ==========  =========  ========  =====  ==========
 
 Run 01 timed ideal clocks. Run 02 was stopped during hold repair, with its
@@ -29,7 +30,10 @@ database and is listed with sign-off's figures on the extracted layout, with
 sign-off's DRC found no error beyond the stock markers). Run 05 is the first
 run on the frozen outline and stopped at global route. Run 06 is the first on
 the 2:1 die, rebuilt from synthesis, and is listed with sign-off's figures on
-the closing ECO's database (eco variant).
+the closing ECO's database (eco variant). Run 07 is one ``make signoff`` from
+a fresh clone of commit 1c3a808 with an empty build folder. It reproduced run
+06's databases up to the ECO's repairs, and is listed with the ECO's timing
+on its own final extraction; its sign-off run had not ended at this commit.
 
 ``runs/signoff.csv`` holds the figures of record, written by
 ``signoff run --record`` in the whole sign-off run of run 06.
