@@ -41,13 +41,17 @@ gray:
 # -----------------------------------------------------------------------------
 
 # The sign-off run reads the closing ECO's result and writes its figures to
-# runs/signoff.csv. The project's own checks run beside it, on the ECO's own
-# final extraction (the same rules and database as sign-off's), and the
-# target fails if either failed.
+# runs/signoff.csv. The hand-off views and the project's own checks run
+# beside it: the views from sign-off's extraction of the same database, the
+# own checks on the ECO's own final extraction (the same rules and database
+# as sign-off's). Sign-off reads no view, so none waits for another. The
+# target fails if any of the three failed.
 signoff: eco
+	$(MAKE) --no-print-directory views & views=$$!; \
 	signoff run $(SIGNOFF) -D variant=eco --record & pid=$$!; \
 	$(MAKE) own-checks RESULTS=$(ECO_RESULTS) CHECK_SPEF=$(ECO_RESULTS)/6_final.spef; own=$$?; \
-	wait $$pid; status=$$?; [ $$status -eq 0 ] && exit $$own; exit $$status
+	wait $$pid; status=$$?; wait $$views; built=$$?; \
+	[ $$status -eq 0 ] || exit $$status; [ $$own -eq 0 ] || exit $$own; exit $$built
 
 clean:
 	rm -rf $(BUILD)/*

@@ -141,8 +141,8 @@ READ_SCRIPT   = $(PROJECT_ROOT)/scripts/view_read.tcl $(PROJECT_ROOT)/scripts/vi
 
 .PHONY: views views-only
 
-# A sign-off run from a clean checkout rebuilds every stage and the views.
-signoff: views
+# A sign-off run from a clean checkout rebuilds every stage, and builds the
+# views beside the sign-off run (see the Makefile's signoff target).
 
 views: $(STAMP_DIR)/eco.done
 	$(MAKE) --no-print-directory -C $(PROJECT_ROOT) -j2 views-only
