@@ -92,15 +92,21 @@ The route and its checks were tried on run 06's databases before this run:
 4. Sign-off
 ===========
 
-The ECO's database went on to the hand-off views, which ``make signoff``
-builds ahead of the sign-off run (``views`` is one of its prerequisites), and
-then to the whole sign-off run. At this record's commit that run has not
-ended, and its verdict is not known.
+The ECO's database went on to the hand-off views, which ``make signoff`` at
+commit 1c3a808 built ahead of the sign-off run (``views`` was one of its
+prerequisites). They were written and read back from 15:01 to 15:23. The
+whole sign-off run then started at about 15:24, and its first checks (lock,
+design, bench, placement, size, structure, grid) had passed when the machine
+stopped at about 15:50. The stop ended the run, and its build folder was lost
+with the machine, so run 07 has no sign-off verdict and no record in
+``runs/signoff.csv``. Run 08 repeats the whole ``make signoff`` from a clean
+checkout, with the views built beside the sign-off run instead of ahead of it.
 
 5. Own checks
 =============
 
-Not yet ended (they run beside the sign-off run).
+They ran beside the sign-off run and were ended by the same stop, without a
+result.
 
 6. Stage times
 ==============
@@ -116,6 +122,8 @@ global route and repair                          11:16
 detailed route and fill                          13:48
 final report and GDS                             14:01
 ECO (extraction, repairs, route, check, GDS)     15:01
+hand-off views, written and read back            15:23
+sign-off run, ended by the machine's stop        (about 15:50)
 ===============================================  ===============
 
 7. Open and not checked

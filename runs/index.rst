@@ -33,7 +33,9 @@ the 2:1 die, rebuilt from synthesis, and is listed with sign-off's figures on
 the closing ECO's database (eco variant). Run 07 is one ``make signoff`` from
 a fresh clone of commit 1c3a808 with an empty build folder. It reproduced run
 06's databases up to the ECO's repairs, and is listed with the ECO's timing
-on its own final extraction; its sign-off run had not ended at this commit.
+on its own final extraction; the machine stopped during its sign-off run,
+which left no verdict. Run 08 is one ``make signoff`` from a fresh clone of
+commit 5558ea9, in progress at this commit.
 
 ``runs/signoff.csv`` holds the figures of record, written by
 ``signoff run --record`` in the whole sign-off run of run 06.

@@ -17,7 +17,7 @@ The picture shows the final GDS of run 07, the eco variant (`scripts/layout_pict
 
 **Release 1.0. Status: not signed off.** Run 06 (`runs/06_frozen_die.rst`) rebuilt the block from synthesis on the fixed die of 129.6 by 259.2 um, routed it with no violation and closed its hold and slew misses with the ECO stage on sign-off's extraction. The whole `signoff run -D variant=eco --record` on the ECO's database, at commit 68ab0ef, gave **SIGNOFF FAIL**: 26 checks passed, among them slack, electrical, ir, rtl, clocks, crossings, lvs, power and the function checks, and two failed. `routing` found six corner-spacing conflicts on M3, all on nets that the ECO rerouted, against wires that its route held fixed, and `drc` found one M3.S.6 corner-to-corner marker at one of the same places. `signoff run --release` on the same database gave **SIGNOFF FAIL** as well (27 passed, with `record`; the same two failed). Both misses stand in `signoff/pending` with their cause. The project's own checks pass on the same database. Release 1.0 is the hand-off of this database, which is the best routed one and is not signed off. The figures below come from the run at commit 68ab0ef; every flow stage's inputs are the same at that commit as when each stage ran. Run 06 was built stage by stage in a clean checkout with an empty build folder, with the stage commands of `make signoff`; one `make signoff` from a clean checkout in a single invocation has not been run.
 
-**Run 07, in progress at this commit.** One `make signoff` was started at 10:12 UTC in a fresh clone of commit 1c3a808 with an empty build folder (`runs/07_clean_checkout.rst`). Its flow reproduced run 06's databases bit for bit up to the ECO's repairs. The ECO's route now holds every other wire FIXED, and the router's rule check around the 21 rerouted nets found no marker on them. The same route on run 06's repaired database passed sign-off's routing and drc checks run alone. The whole sign-off run of run 07 had not ended at this commit, so its verdict is not known here. The picture above is already run 07's ECO GDS.
+**Run 08, in progress at this commit.** Run 07, one `make signoff` from a fresh clone of commit 1c3a808 (`runs/07_clean_checkout.rst`), reproduced run 06's databases bit for bit up to the ECO's repairs; the ECO's route, which now holds every other wire FIXED, left no marker on its 21 rerouted nets, and the same route on run 06's repaired database passed sign-off's routing and drc checks run alone. The machine stopped during run 07's sign-off run, which ended without a verdict. Run 08 is one `make signoff`, started at 15:37 UTC in a fresh clone of commit 5558ea9 with an empty build folder; its verdict is not known at this commit. The picture above is run 07's ECO GDS.
 
 ## Targets and results
 
@@ -64,7 +64,7 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make views` | Hand-off views into `build/views`: GDS, LEF, Liberty and stand-alone SDC of each mode at SS and FF, netlist and SPEF, each read back by the tool that uses it |
 | `make own-checks` | The project's own checks on the final database: clock insertion and skew, crossings, SLVT share, utilization, scan flush and four-state reset |
 | `make crossing-table CROSSING_RUN=...` | Writes `doc/crossings.rst` from the final database with sign-off's extraction |
-| `make signoff` | Rebuilds the level to GDS from a clean checkout, then runs `signoff run signoff/vendace_mrl.toml -D variant=eco --record` and, beside it, the project's own checks (`make own-checks`) |
+| `make signoff` | Rebuilds the level to GDS from a clean checkout, then runs `signoff run signoff/vendace_mrl.toml -D variant=eco --record` and, beside it, the project's own checks (`make own-checks`) and the hand-off views (`make views`); it fails if any of the three fails |
 
 CI aims at 20 minutes. On a clean checkout of commit 1c3a808 with an empty HOME it
 took 19.0 minutes (1,141 s), with the global route and the first detailed-route pass of run 07's
