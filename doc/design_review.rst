@@ -145,7 +145,7 @@ each. Results are filled in as the runs are made.
        its reason.
      - Crossing check in both modes.
      - Pass. The crossings check passed all 11 entries in both modes in the
-       whole sign-off runs of run 04 and run 06, on the final netlist.
+       whole sign-off runs of runs 04, 06 and 08, on the final netlist.
    * - R12
      - A macro clock pin loads 25 fF. Hung on a leaf built for 20 flops it takes
        the leaf from about 15 to 40 fF, the clock slew at TT from 40 to 94 ps
@@ -159,7 +159,8 @@ each. Results are filled in as the runs are made.
        to 45.0 ps at TT, arrivals 8.4 ps before to 19.1 ps after the
        registers' mean at SS, core_clk skew with the SRAM pins 73.3 ps at SS
        with OCV (44.3 ps without) by the clock script. Sign-off's clocks
-       check passed all 40 items in runs 04 and 06.
+       check passed all 40 items in runs 04, 06 and 08, and run 08's clock
+       script gave the same figures as run 06's.
    * - R13
      - The eight regfiles draw 32 mW in about 16.7 by 134.4 um, about 14 W/mm2,
        5.5 times the block average that the IR estimate used.
@@ -168,7 +169,7 @@ each. Results are filled in as the runs are made.
        split if needed.
      - IR run with the bump array as sources. Drop per rail at most 2%, and the
        worst region named in the run record.
-     - Pass. Run 06: 1.68% on VDD and 1.80% on VSS, with M5 and M6 straps at
+     - Pass. Runs 06 and 08: 1.68% on VDD and 1.80% on VSS, with M5 and M6 straps at
        2.7 um, M7 to M9 at 10.8 um and each bump a 16 um pad. Run 04, on the
        sparser grid with one feed point a bump, dropped 12.2% and 10.3% at
        the lane 0 register files.
@@ -223,7 +224,7 @@ each. Results are filled in as the runs are made.
        command or deselect.
      - Pass. Retiming flops in every reset synchronizer. The core_reset run
        asserts the reset after an ACT, a WRA and a REF with every DFI command
-       checked. In the whole sign-off runs of run 04 and run 06 every setup
+       checked. In the whole sign-off runs of runs 04, 06 and 08 every setup
        path, the reset paths among them, met timing in both modes at all
        corners, and the constrained check found nothing unconstrained.
    * - S3

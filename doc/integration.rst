@@ -11,18 +11,20 @@ link and DRAM channel. The PHY slices and the transmit adapter abut the west
 edge, the channel controller the east edge, and the register ring and the scan
 ports leave from the south edge.
 
-The figures in these notes were measured on run 06, the eco variant. Run 06
-rebuilt the block from synthesis on the fixed outline, and its detailed route
-ended with no router violation. The ECO stage then closed it on sign-off's
-extraction. Its final database is the one that
-the hand-off views are written from.
+The block is signed off. Run 08, one ``make signoff`` from a clean checkout,
+rebuilt it from synthesis on the fixed outline, routed it with no router
+violation, closed it with the ECO stage on sign-off's extraction, and gave
+SIGNOFF PASS on the eco variant's final database, which is the one that the
+hand-off views are written from. The views were written and read back in
+the same run.
 
-The block is not signed off. The whole sign-off run on the eco variant of run
-06 gave SIGNOFF FAIL, with 26 checks passed and two failed. The routing check
-found 6 corner-spacing violations on M3, and the DRC deck found one M3
-corner-to-corner spacing error (rule M3.S.6) at (79.37, 117.24) um, in the 68
-of the die's 338 windows that it ran on. Its slack, clocks, power and IR-drop
-checks passed.
+The figures in these notes were first measured on run 06, the eco variant,
+whose database differs from run 08's only in the route of the 21 nets that
+the ECO rerouted. Run 08 measured the same figures wherever they were
+compared: the worst slack of each mode and corner, the IR drop, the power,
+the utilization, the clock report, the crossing table, the scan chains and
+the views' read-back. The tables below keep run 06's name where their
+figures were not measured again.
 
 1.1 Outline
 -----------
@@ -380,12 +382,10 @@ checked on the hand-off database.
   5%. No port's path does.
 * The SRAMs' power, and so the block's 115.1 mW and the drop of section 6.2,
   rest on the same views.
-* The 6 corner-spacing violations on M3 that sign-off's routing check found on
-  run 06, and the one M3.S.6 error of its DRC deck, are not repaired. The deck
-  ran on 68 of the die's 338 windows, so the rest of the layout has not been
-  checked by it.
+* The DRC deck ran on 68 of the die's 338 windows in run 08's sign-off, so
+  the rest of the layout has not been checked by it.
 * LVS traced the GDS's metal and vias to the cells' pins, since ASAP7 has no
   LVS deck, and no device was extracted.
-* Run 06 was built stage by stage with the stage commands of ``make signoff``.
-  One ``make signoff`` from a clean checkout in a single invocation has not
-  been run.
+* The port timing table of section 3.2 was read on run 06's views. Run 08's
+  views gave the same worst slacks, arc counts and clock-to-output figures,
+  and the per-port figures were not compared.

@@ -19,7 +19,8 @@ Run                    Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Over
 04 route and sign-off  final, GDS          +20.5     0           -9.0       0         0      16,371
 05 frozen outline      global route        +1.5      0           +10.0      0         n/a    16,541
 06 2:1 die, ECO        sign-off, eco       +24.1     0           +5.3       0         0      16,478
-07 clean make signoff  ECO, eco            +24.1     0           +5.3       0         0      16,478
+07 clean make signoff  sign-off, cut off    +24.1     0           +5.3       0         0      16,478
+08 clean make signoff  sign-off PASS, eco  +24.1     0           +5.3       0         0      16,478
 =====================  ==================  ========  ==========  =========  ========  =====  ==========
 
 Run 01 timed ideal clocks. Run 02 was stopped during hold repair, with its
@@ -35,7 +36,9 @@ a fresh clone of commit 1c3a808 with an empty build folder. It reproduced run
 06's databases up to the ECO's repairs, and is listed with the ECO's timing
 on its own final extraction; the machine stopped during its sign-off run,
 which left no verdict. Run 08 is one ``make signoff`` from a fresh clone of
-commit 5558ea9, in progress at this commit.
+commit 5558ea9 with an empty build folder, which gave SIGNOFF PASS with the
+own checks and views passing, and is listed with sign-off's figures on the
+eco variant.
 
 ``runs/signoff.csv`` holds the figures of record, written by
-``signoff run --record`` in the whole sign-off run of run 06.
+``signoff run --record`` in the whole sign-off run of run 08.

@@ -14,4 +14,4 @@ vendace_mrl,power_mw,115.124
 vendace_mrl,setup_slack_ns,0.024133
 vendace_mrl,synth_cells,63555
 vendace_mrl,timed_endpoints,55174
-vendace_mrl,wire_length_um,514979
+vendace_mrl,wire_length_um,514972

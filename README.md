@@ -13,17 +13,17 @@ OpenROAD-flow-scripts.
 
 ![Layout of vendace_mrl](doc/layout.png)
 
-The picture shows the final GDS of run 07, the eco variant (`scripts/layout_picture.py`): the write buffer's two macros stacked at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, with the receive slices along the west edge and the DFI registers along the east.
+The picture shows the final GDS of run 08, the eco variant, which is signed off (`scripts/layout_picture.py`): the write buffer's two macros stacked at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, with the receive slices along the west edge and the DFI registers along the east.
 
-**Release 1.0. Status: not signed off.** Run 06 (`runs/06_frozen_die.rst`) rebuilt the block from synthesis on the fixed die of 129.6 by 259.2 um, routed it with no violation and closed its hold and slew misses with the ECO stage on sign-off's extraction. The whole `signoff run -D variant=eco --record` on the ECO's database, at commit 68ab0ef, gave **SIGNOFF FAIL**: 26 checks passed, among them slack, electrical, ir, rtl, clocks, crossings, lvs, power and the function checks, and two failed. `routing` found six corner-spacing conflicts on M3, all on nets that the ECO rerouted, against wires that its route held fixed, and `drc` found one M3.S.6 corner-to-corner marker at one of the same places. `signoff run --release` on the same database gave **SIGNOFF FAIL** as well (27 passed, with `record`; the same two failed). Both misses stand in `signoff/pending` with their cause. The project's own checks pass on the same database. Release 1.0 is the hand-off of this database, which is the best routed one and is not signed off. The figures below come from the run at commit 68ab0ef; every flow stage's inputs are the same at that commit as when each stage ran. Run 06 was built stage by stage in a clean checkout with an empty build folder, with the stage commands of `make signoff`; one `make signoff` from a clean checkout in a single invocation has not been run.
+**Status: signed off.** Run 08 (`runs/08_clean_checkout.rst`) is one `make signoff`, started in a fresh clone of commit 5558ea9 with an empty build folder. In 2 h 42 min it rebuilt the block from synthesis on the fixed die of 129.6 by 259.2 um, routed it with no violation, closed its last hold and slew misses with the ECO stage on sign-off's extraction, and ran the whole `signoff run -D variant=eco --record` on the ECO's database, which gave **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable). The project's own checks and the hand-off views, built beside it, passed, and `signoff/pending` is empty. The figures below come from that run, and `runs/signoff.csv` holds its recorded figures.
 
-**Run 08, in progress at this commit.** Run 07, one `make signoff` from a fresh clone of commit 1c3a808 (`runs/07_clean_checkout.rst`), reproduced run 06's databases bit for bit up to the ECO's repairs; the ECO's route, which now holds every other wire FIXED, left no marker on its 21 rerouted nets, and the same route on run 06's repaired database passed sign-off's routing and drc checks run alone. The machine stopped during run 07's sign-off run, which ended without a verdict. Run 08 is one `make signoff`, started at 15:37 UTC in a fresh clone of commit 5558ea9 with an empty build folder; its verdict is not known at this commit. The picture above is run 07's ECO GDS.
+Run 06 gave SIGNOFF FAIL on the same flow with an ECO route that held its neighbours as special wires: six corner-spacing conflicts on M3 in `routing` and one M3.S.6 marker in `drc`, all on nets that the ECO rerouted. The ECO's route now holds every other wire as FIXED regular wire and checks the rerouted nets with the router's rule check; both checks pass on run 08. Run 07, the first `make signoff` from a clean clone (commit 1c3a808), reproduced run 06's databases to the ECO and was ended by a machine stop during its sign-off run.
 
 ## Targets and results
 
-The table gives each target of the specification with the figure measured on run 06 and the check that measured it. Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Figures that rest on the SRAMs' typical-only views are estimates.
+The table gives each target of the specification with the figure measured on run 08 and the check that measured it. Timing figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. Figures that rest on the SRAMs' typical-only views are estimates.
 
-| Target | Specification | Measured, run 06 | Check |
+| Target | Specification | Measured, run 08 | Check |
 |---|---|---|---|
 | Setup, both modes | slack at least 0 at 1.111 ns (core), 1.25 ns (rx), 4 ns (ring), 3% uncertainty, 5% OCV | func +24.1 ps, shift +262.1 ps at SS; met at TT and FF | `signoff` slack |
 | Hold, both modes | slack at least 0 at FF, 10 ps uncertainty | +5.3 ps at FF, +23.4 ps at SS, both modes | `signoff` slack |
@@ -36,8 +36,8 @@ The table gives each target of the specification with the figure measured on run
 | SLVT share | at most 28% of cells | 6.26% of cells | `scripts/vt_share.tcl` |
 | Utilization | 52% within 2 points | 52.27% (cells, taps and macros over the core) | `scripts/utilization.tcl` |
 | Outline | twice as tall as wide, fixed at RTL freeze | die 129.6 by 259.2 um (2.000), core 124.2 by 253.8 um; `die_area_um2` goal 33,592 um2, passes | `flow/config.mk`, specification 11.2, `signoff` goals |
-| Routing layers | M1 to M7 for signals | M2 to M7; the flow's router left 0 violations, and `routing` fails on six corner-spacing conflicts on M3 that the ECO's route left (miss) | `signoff` routing |
-| DRC, LVS | no error beyond a stock block's | `lvs` passes (it traces pins only: ASAP7 has no LVS deck); `drc` fails on one M3.S.6 corner-to-corner marker (20 nm) at (79.37, 117.24) um, on a net that the ECO rerouted, in the 68 of 338 windows that the deck ran (miss) | `signoff` drc, lvs |
+| Routing layers | M1 to M7 for signals | M2 to M7; 0 violations, 0 shorts, 0 of 70,385 signal nets open | `signoff` routing |
+| DRC, LVS | no error beyond a stock block's | `drc` passes: no error beyond the 17 rules that stock blocks break too, in the 68 of 338 windows that the deck ran; `lvs` passes (it traces pins only: ASAP7 has no LVS deck) | `signoff` drc, lvs |
 | Static IR drop | 2% per rail with 3 mW a single-port and 4 mW a two-port macro | 1.68% on VDD, 1.80% on VSS (SRAM power from the specification's figures, an estimate) | `signoff` ir |
 | Power | reported | 115.1 mW at TT on the workload, 88.6 mW of it macros (estimate) | `signoff` power |
 | Electrical | slew, capacitance and fanout limits; a buffer at every port | no slew, capacitance or fanout violator in either mode at any corner; a buffer at every port | `signoff` electrical |
@@ -66,8 +66,8 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make crossing-table CROSSING_RUN=...` | Writes `doc/crossings.rst` from the final database with sign-off's extraction |
 | `make signoff` | Rebuilds the level to GDS from a clean checkout, then runs `signoff run signoff/vendace_mrl.toml -D variant=eco --record` and, beside it, the project's own checks (`make own-checks`) and the hand-off views (`make views`); it fails if any of the three fails |
 
-CI aims at 20 minutes. On a clean checkout of commit 1c3a808 with an empty HOME it
-took 19.0 minutes (1,141 s), with the global route and the first detailed-route pass of run 07's
+CI aims at 20 minutes. On a clean checkout of commit ba4b57a with an empty HOME it
+took 10.9 minutes (652 s), with the synthesis, placement and tree step of run 08's
 `make signoff` beside it: the function checks and the flow through global
 placement run side by side. CI places without the timing- and
 routability-driven passes.
@@ -98,8 +98,8 @@ block, not over every top strap: one bump every 21.6 um on the die's own grid
 writes the feed points into `signoff/vendace_mrl_bumps.toml`. The chip's bump
 plan must give at least this density and pad size over the block (Vendace-MRL
 Integration Notes, section 6). Run 04 fed each bump at one point on a sparser
-grid and dropped 12.2%; run 06, with the pads and the denser grid, drops
-1.68% on VDD and 1.80% on VSS.
+grid and dropped 12.2%; runs 06 and 08, with the pads and the denser grid,
+drop 1.68% on VDD and 1.80% on VSS.
 
 ## Documents
 
