@@ -155,6 +155,14 @@ and all 396 bump feed points of each rail lie on the LEF's M9 straps.
 (``scripts/layout_picture.py``); at 360 by 720 pixels it is the same picture
 as run 07's.
 
+The release run, ``signoff run signoff/vendace_mrl.toml -D variant=eco
+--release`` on the same database after ``make signoff`` had ended, gave::
+
+    SIGNOFF PASS vendace_mrl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+in 1,293 s, with ``record`` passing on the figures that the recorded run had
+written.
+
 6. Stage times
 ==============
 

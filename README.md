@@ -13,9 +13,9 @@ OpenROAD-flow-scripts.
 
 ![Layout of vendace_mrl](doc/layout.png)
 
-The picture shows the final GDS of run 08, the eco variant, which is signed off (`scripts/layout_picture.py`): the write buffer's two macros stacked at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, with the receive slices along the west edge and the DFI registers along the east.
+The picture shows the final GDS of run 08 (commit 5558ea9), the eco variant, which is signed off (`scripts/layout_picture.py`): the write buffer's two macros stacked at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, with the receive slices along the west edge and the DFI registers along the east.
 
-**Status: signed off.** Run 08 (`runs/08_clean_checkout.rst`) is one `make signoff`, started in a fresh clone of commit 5558ea9 with an empty build folder. In 2 h 42 min it rebuilt the block from synthesis on the fixed die of 129.6 by 259.2 um, routed it with no violation, closed its last hold and slew misses with the ECO stage on sign-off's extraction, and ran the whole `signoff run -D variant=eco --record` on the ECO's database, which gave **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable). The project's own checks and the hand-off views, built beside it, passed, and `signoff/pending` is empty. The figures below come from that run, and `runs/signoff.csv` holds its recorded figures.
+**Status: signed off.** Run 08 (`runs/08_clean_checkout.rst`) is one `make signoff`, started in a fresh clone of commit 5558ea9 with an empty build folder. In 2 h 42 min it rebuilt the block from synthesis on the fixed die of 129.6 by 259.2 um, routed it with no violation, closed its last hold and slew misses with the ECO stage on sign-off's extraction, and ran the whole `signoff run -D variant=eco --record` on the ECO's database, which gave **SIGNOFF PASS** (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable). The project's own checks and the hand-off views, built beside it, passed, and `signoff/pending` is empty. The figures below come from that run, and `runs/signoff.csv` holds its recorded figures. `signoff run --release` on the same database, with the release bars, gave **SIGNOFF PASS** as well (29 checks passed, `record` among them). Release 1.1 is the hand-off of this database; release 1.0 was run 06's, which was not signed off.
 
 Run 06 gave SIGNOFF FAIL on the same flow with an ECO route that held its neighbours as special wires: six corner-spacing conflicts on M3 in `routing` and one M3.S.6 marker in `drc`, all on nets that the ECO rerouted. The ECO's route now holds every other wire as FIXED regular wire and checks the rerouted nets with the router's rule check; both checks pass on run 08. Run 07, the first `make signoff` from a clean clone (commit 1c3a808), reproduced run 06's databases to the ECO and was ended by a machine stop during its sign-off run.
 
@@ -66,9 +66,9 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make crossing-table CROSSING_RUN=...` | Writes `doc/crossings.rst` from the final database with sign-off's extraction |
 | `make signoff` | Rebuilds the level to GDS from a clean checkout, then runs `signoff run signoff/vendace_mrl.toml -D variant=eco --record` and, beside it, the project's own checks (`make own-checks`) and the hand-off views (`make views`); it fails if any of the three fails |
 
-CI aims at 20 minutes. On a clean checkout of commit ba4b57a with an empty HOME it
-took 10.9 minutes (652 s), with the synthesis, placement and tree step of run 08's
-`make signoff` beside it: the function checks and the flow through global
+CI aims at 20 minutes. On a clean checkout of commit 3a008c9 with an empty HOME it
+took 15.4 minutes (924 s), with run 08's release sign-off run beside it
+(10.9 minutes on commit ba4b57a beside run 08's synthesis and placement): the function checks and the flow through global
 placement run side by side. CI places without the timing- and
 routability-driven passes.
 
