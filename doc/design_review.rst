@@ -338,3 +338,158 @@ state that it changes is never read, for any input at the ports.
        high-half read of the drain, and in that cycle both versions hold the
        same word. The extra reads reach no output.
      - Survives, equivalent.
+
+5 Counter clear
+===============
+
+Release 1.2 clears a counter on a ring write of 0, by an ECO on release 1.1's
+database (Vendace-MRL Interface, section 7.2). The change and its ECO plan
+were read against the requirements before the RTL patch was written, by a
+reading that took no part in the change and tried to break it. The findings
+below were met in that reading and are covered as listed. C1 to C5 were
+already part of the change request, and C6 to C15 came from the reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 24 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Result
+   * - C1
+     - A saturating counter could not be tested, since no run reaches 2^32
+       events.
+     - minor
+     - The counters keep wrapping and do not saturate.
+     - None needed. The interface states that a counter does not saturate.
+     - Not applicable
+   * - C2
+     - Sign-off's equivalence check compares the ECO's netlist with a
+       synthesis, which the release 1.1 netlist no longer matches.
+     - serious
+     - The patched copy is synthesized in a flow variant of its own, and its
+       netlist is the release 1.2 configuration's synthesis netlist.
+     - equiv in the release 1.2 sign-off run. Its 32 CRC state next states
+       are proved by make register-equiv.
+     - RESULT_C2
+   * - C3
+     - A start cell that a repair resizes could move during legalization.
+     - serious
+     - The repairs see every start cell as don't-touch, so none is resized,
+       and start cells are locked while the new cells are legalized.
+     - frozen (placement, cells_moved) in the release 1.2 sign-off run.
+     - RESULT_C3
+   * - C4
+     - The bench may hold twelve runs at most.
+     - minor
+     - The cases are records of the existing ring, core_reset and
+       crc_replay runs. No run is added.
+     - design and bench in the release 1.2 sign-off run.
+     - RESULT_C4
+   * - C5
+     - The counters sit in the decode's default branch, with the timing
+       registers' range (2 to 63) and timing_field set, so a clear would be
+       refused during traffic.
+     - serious
+     - The counter branch has its own range (0 to 0), with timing_field
+       cleared and writable set.
+     - core_reset run: READS_DONE is cleared 30 times with TIMING_VALID at 1.
+       A copy that left timing_field set failed it (status 1, expected 0).
+     - RESULT_BENCH
+   * - C6
+     - The ring run has no traffic, and the core_reset run reads no ring
+       records, so clears in traffic could not be written as records of
+       those runs.
+     - serious
+     - The core_reset run reads ring records of its own
+       (core_reset_accesses), in sustained reads, at rest and around its
+       resets.
+     - core_reset run.
+     - RESULT_BENCH
+   * - C7
+     - The model marks every counter as changing, so the bench skipped the
+       data check on every counter record, and a clear that answered OK
+       without clearing would pass.
+     - serious
+     - Counter records at rest are checked exactly, and record flags give
+       the bench's own count of REF commands, its prediction of READS_DONE,
+       or the last value read.
+     - ring and core_reset runs. All 20 control mutants of the patched RTL
+       are caught.
+     - RESULT_BENCH
+   * - C8
+     - A read-back in traffic cannot show that a clear took effect, and a
+       ring reset during a clear of a counter at 0 has two equal outcomes.
+     - serious
+     - REFRESHES is held at a nonzero value with refresh off for the clears,
+       the refused write and the ring resets of the ring run. READS_DONE in
+       traffic is predicted from the reads returned at the DFI.
+     - ring and core_reset runs. A copy that counted the event in the
+       clearing cycle failed core_reset (27 where 26 was due).
+     - RESULT_BENCH
+   * - C9
+     - A decode that clears the wrong counter, ignores an address bit or
+       takes 0x2C to 0x2F would pass writes of 0x1234 and clears of counters
+       at 0.
+     - serious
+     - Writes of 0 to 0x03, 0x16, 0x1F, 0x2C, 0x2F, 0x30, 0x60, 0xA0 and 0xA8
+       must return ERROR and change no counter. Each counter is cleared alone
+       while its neighbours hold distinct values, in core_reset and in
+       crc_replay.
+     - core_reset, ring and crc_replay runs. A copy with hit[3] stuck at 1
+       failed crc_replay.
+     - RESULT_BENCH
+   * - C10
+     - The event that a clear drops is the one held in the events register
+       in the access cycle, one cycle after its source, so a bench aligned
+       to the source is off by one.
+     - minor
+     - The interface defines the dropped event by the access cycle. The
+       bench learns the offset from plain reads and judges a read-back only
+       where every offset that fits gives the same count.
+     - core_reset run: 27 clears judged, 7 of them in the cycle of a read
+       return.
+     - RESULT_BENCH
+   * - C11
+     - A clear that meets a core reset, or that is taken just after one,
+       meets counters that the reset has already cleared.
+     - minor
+     - The cases are kept for the handshake (OK or ABORTED, data 0, no lost
+       or repeated access). They are not counted as tests of the clear.
+     - core_reset and ring runs.
+     - RESULT_BENCH
+   * - C12
+     - The interface would still list the counters as read-only, without
+       the outcomes where a clear meets an event or a reset.
+     - serious
+     - The register map, section 7.2 and section 8 of the interface give the
+       clear, and the specification's section 5.1 notes it.
+     - Read against the patch.
+     - Written
+   * - C13
+     - Most of the fill is decap, and new fill could count as added cells.
+     - minor
+     - Fill gives way only where a new cell lands, and a fill cell that comes
+       back in its old place keeps its name.
+     - frozen (cells_added) in the release 1.2 sign-off run.
+     - RESULT_C13
+   * - C14
+     - The repairs judge timing on release 1.1's extraction, in which the
+       rewired nets keep their old wires.
+     - serious
+     - The ECO's result is extracted again, and its slack is read on that
+       extraction. Sign-off extracts it afresh.
+     - slack and electrical in the release 1.2 sign-off run.
+     - RESULT_C14
+   * - C15
+     - The twelve clear nets and 384 data nets run through one crowded
+       corner, so the route could stop on pin access or exceed its bound.
+     - serious
+     - The route keeps its neighbours fixed. Nets that the router's check
+       still marks are routed once more, and the stage stops on any marker
+       that remains.
+     - routing and frozen (nets_rerouted) in the release 1.2 sign-off run.
+     - RESULT_C15

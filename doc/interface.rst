@@ -478,6 +478,9 @@ does a write that sets ``CTRL.TIMING_VALID`` while TRTW + WRITE_LATENCY is below
 READ_LATENCY + 2. A read of an unknown address returns ERROR with data 0. The map is given below.
 All registers are reset by ``core_rst_n`` only.
 
+In release 1.1 the counters are read-only. From release 1.2 a counter is
+cleared by a write of 0 (access W0C), whatever ``CTRL.TIMING_VALID`` holds.
+
 .. list-table::
    :header-rows: 1
    :widths: 9 16 7 12 16 40
@@ -617,10 +620,11 @@ All registers are reset by ``core_rst_n`` only.
      - bits 15:0 tREFI
    * - 0x20 to 0x2B
      - counters
-     - RO
+     - R, W0C
      - 0
-     -
-     - 32-bit event counts that wrap (section 7.2)
+     - 0
+     - 32-bit event counts that wrap, cleared by a write of 0 from release 1.2
+       (section 7.2)
 
 Addresses 0x03, 0x16 to 0x1F and 0x2C to 0xFF are unknown. The timing values
 are in core cycles and their use is defined in the Vendace-MRL Specification,
@@ -629,8 +633,8 @@ section 10.
 7.2 Counters
 ------------
 
-Each counter adds one per event, at most one a cycle, and wraps at 2^32. The
-events are given below.
+Each counter adds one per event, at most one a cycle, and wraps at 2^32. It
+does not saturate. The events are given below.
 
 =======  ================  ==================================================
 Address  Name              Event
@@ -648,6 +652,26 @@ Address  Name              Event
 0x2A     WRITES_DONE       write beat read out for the DFI
 0x2B     REFRESHES         REF issued
 =======  ================  ==================================================
+
+In release 1.1 a write to a counter returns ERROR. From release 1.2 a write of
+0 clears the counter in the core cycle of the access and returns OK with data 0.
+The event that the counter would have added in that cycle is dropped, so the
+counter and the response agree at 0, and events of later cycles are counted
+from 0. A write of any other value returns ERROR with the counter's value, as a
+read of that cycle would, and changes nothing. The access outcomes are given
+below.
+
+==========================  ========  ==========================================
+Access to a counter         Status    Data
+==========================  ========  ==========================================
+read                        OK        value before the event of the access cycle
+write of 0 (release 1.2)    OK        0, and the counter is cleared
+write of any other value    ERROR     value before the event of the access cycle
+any write (release 1.1)     ERROR     value before the event of the access cycle
+==========================  ========  ==========================================
+
+Address 0x2C and every other unknown address return ERROR for a write of 0 as
+for any other write.
 
 8 Where requests meet
 =====================
@@ -704,6 +728,13 @@ free.
        request.
    * - Timing register write while ``CTRL.TIMING_VALID`` is 1
      - Refused with ERROR, and the response carries the unchanged value.
+   * - Counter clear and the counter's event in one cycle (release 1.2)
+     - The clear wins. The event that the counter would add in the access
+       cycle is not counted, and the counter holds 0 as the response says. An
+       event in the next cycle is counted, so a read soon after the clear can
+       return a small nonzero value in traffic.
+   * - Counter clear while ``CTRL.TIMING_VALID`` is 1 (release 1.2)
+     - Performed. The counters are not timing registers.
    * - ``CTRL.TIMING_VALID`` cleared in traffic
      - ``lnk_ready`` falls and no new ACT starts. Column commands of activated
        banks and refresh continue. The timing set may be changed once all
@@ -717,6 +748,14 @@ free.
    * - Ring reset during a register access
      - The access is performed once or not at all, and no response is sent.
        The ring master must read the register back.
+   * - Core reset during a counter clear (release 1.2)
+     - The access ends with status ABORTED and data 0, or with OK and data 0
+       if the core performed it before the reset. Every counter is 0 after the
+       reset either way. A clear that arrives during the reset waits at the
+       ring node and is performed once the core is out of reset.
+   * - Ring reset during a counter clear (release 1.2)
+     - The counter is cleared once or not at all, and no response is sent. The
+       ring master must read the counter back.
    * - Credits at a core reset
      - ``lnk_cmd_credit`` and ``lnk_wb_credit`` do not pulse during the reset,
        nor later for commands or beats from before it. The far side takes full

@@ -390,6 +390,12 @@ the beat goes to the write buffer through a one-beat staging register, and an
 open gap closes. ``lnk_ack_seq`` always shows the last accepted frame. With
 credits obeyed, no room occurs only when the far side breaks its credit rules.
 
+The counters in the table, and the others of the Vendace-MRL Interface, section
+7.2, start from 0 after a core reset and wrap at 2^32. In release 1.1 they are
+read-only. From release 1.2 a ring write of 0 clears a counter and returns OK
+with data 0, and the event of the access cycle is then not counted. A write of
+any other value is refused with ERROR, as before.
+
 5.2 Gap and nak
 ---------------
 

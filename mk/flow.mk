@@ -47,13 +47,14 @@ config_sections = awk 'ruler && /^\# [A-Z]/ { keep = ($$$$0 ~ /^\# ($(1))$$$$/) 
 
 # A stage's stamp holds the hash of its inputs' contents and of the stage
 # before it, and is rewritten only when that hash changes. Dates alone never
-# start a stage.
+# start a stage. Inputs are named from the project's root, so a checkout in
+# another folder keeps its stamps.
 define content_stamp
 $(STAMP_DIR)/$(1).hash: FORCE $(if $(2),$(STAMP_DIR)/$(2).hash)
 	@mkdir -p $(STAMP_DIR)
 	@{ $(if $(2),cat $(STAMP_DIR)/$(2).hash;) \
 	   $(call config_sections,$(3)); \
-	   for file in $(4); do echo "$$$$file"; sha256sum < "$$$$file"; done; } \
+	   for file in $(4); do echo "$$$${file#$(PROJECT_ROOT)/}"; sha256sum < "$$$$file"; done; } \
 	   | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
@@ -117,6 +118,7 @@ $(STAMP_DIR)/final.done: $(STAMP_DIR)/final.hash $(STAMP_DIR)/route.done
 VIEWS_DIR       ?= $(PROJECT_ROOT)/build/views
 VIEW_RESULTS    ?= $(WORK_HOME)/results/asap7/vendace_mrl/eco
 VIEW_EXTRACTION ?= $(PROJECT_ROOT)/build/signoff/views_extraction
+VIEW_SIGNOFF    ?= $(SIGNOFF) -D variant=eco
 VIEW_PARASITICS ?= $(VIEW_EXTRACTION)/parasitics
 VIEW_MODES       = func shift
 VIEW_CORNERS     = SS FF
@@ -151,7 +153,7 @@ views-only: $(VIEW).gds $(VIEW).v $(VIEW).lef $(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_
 
 # Sign-off's extraction of the closing ECO's database
 $(VIEW_EXTRACTION)/parasitics/SS.spef $(VIEW_EXTRACTION)/parasitics/FF.spef &: $(VIEW_DATABASE)
-	signoff run $(SIGNOFF) -D variant=eco --only parasitics -j 4 --out $(VIEW_EXTRACTION)
+	signoff run $(VIEW_SIGNOFF) --only parasitics -j 4 --out $(VIEW_EXTRACTION)
 
 # Layout, netlist and parasitics
 $(VIEW).gds: $(VIEW_RESULTS)/6_final.gds
