@@ -146,10 +146,13 @@ $(STAMP_DIR)/$(CC_VARIANT).done: $(STAMP_DIR)/$(CC_VARIANT).hash $(STAMP_DIR)/ec
 
 .PHONY: counter-clear-early counter-clear-extras
 
+# Exit status 1 when the patched synthesis failed, 2 when only a function
+# check failed.
 counter-clear-early:
-	$(MAKE) --no-print-directory counter-clear-synth
-	$(MAKE) --no-print-directory counter-clear-cases-check
-	$(MAKE) --no-print-directory counter-clear-function
+	$(MAKE) --no-print-directory counter-clear-synth || exit 1; \
+	$(MAKE) --no-print-directory counter-clear-cases-check; cases=$$?; \
+	$(MAKE) --no-print-directory counter-clear-function; function=$$?; \
+	[ $$cases -eq 0 ] && [ $$function -eq 0 ] || exit 2
 
 # Release 1.2's views come from sign-off's extraction of the ECO's database,
 # and its own checks read the ECO's final extraction. Sign-off's equivalence
@@ -159,7 +162,7 @@ CC_VIEW_ARGS = VIEWS_DIR=$(PROJECT_ROOT)/build/views_$(CC_VARIANT) VIEW_RESULTS=
                VIEW_EXTRACTION=$(PROJECT_ROOT)/build/signoff/views_$(CC_VARIANT)_extraction \
                VIEW_SIGNOFF=$(CC_SIGNOFF)
 
-counter-clear-extras: $(STAMP_DIR)/$(CC_VARIANT).done
+counter-clear-extras:
 	$(MAKE) --no-print-directory -j2 views-only $(CC_VIEW_ARGS) & views=$$!; \
 	$(MAKE) own-checks RESULTS=$(CC_RESULTS) CHECK_SPEF=$(CC_RESULTS)/6_final.spef \
 	    REPORT_DIR=$(PROJECT_ROOT)/build/reports_$(CC_VARIANT); own=$$?; \
