@@ -20,6 +20,7 @@ include mk/checks.mk
 include mk/counter_clear.mk
 include mk/picture.mk
 include mk/register_equiv.mk
+include mk/port_table.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration

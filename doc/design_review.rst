@@ -374,21 +374,21 @@ already part of the change request, and C6 to C15 came from the reading.
        netlist is the release 1.2 configuration's synthesis netlist.
      - equiv in the release 1.2 sign-off run. Its 32 CRC state next states
        are proved by make register-equiv.
-     - RESULT_C2
+     - Open in run 09: a tool row (32 CRC state registers undecided); register-equiv proves the 32
    * - C3
      - A start cell that a repair resizes could move during legalization.
      - serious
      - The repairs see every start cell as don't-touch, so none is resized,
        and start cells are locked while the new cells are legalized.
      - frozen (placement, cells_moved) in the release 1.2 sign-off run.
-     - RESULT_C3
+     - Passes in run 09: 0 moved, 0 resized
    * - C4
      - The bench may hold twelve runs at most.
      - minor
      - The cases are records of the existing ring, core_reset and
        crc_replay runs. No run is added.
      - design and bench in the release 1.2 sign-off run.
-     - RESULT_C4
+     - Passes in run 09
    * - C5
      - The counters sit in the decode's default branch, with the timing
        registers' range (2 to 63) and timing_field set, so a clear would be
@@ -398,7 +398,7 @@ already part of the change request, and C6 to C15 came from the reading.
        cleared and writable set.
      - core_reset run: READS_DONE is cleared 30 times with TIMING_VALID at 1.
        A copy that left timing_field set failed it (status 1, expected 0).
-     - RESULT_BENCH
+     - Passes in run 09
    * - C6
      - The ring run has no traffic, and the core_reset run reads no ring
        records, so clears in traffic could not be written as records of
@@ -408,7 +408,7 @@ already part of the change request, and C6 to C15 came from the reading.
        (core_reset_accesses), in sustained reads, at rest and around its
        resets.
      - core_reset run.
-     - RESULT_BENCH
+     - Passes in run 09
    * - C7
      - The model marks every counter as changing, so the bench skipped the
        data check on every counter record, and a clear that answered OK
@@ -419,7 +419,7 @@ already part of the change request, and C6 to C15 came from the reading.
        or the last value read.
      - ring and core_reset runs. All 20 control mutants of the patched RTL
        are caught.
-     - RESULT_BENCH
+     - Passes in run 09
    * - C8
      - A read-back in traffic cannot show that a clear took effect, and a
        ring reset during a clear of a counter at 0 has two equal outcomes.
@@ -429,7 +429,7 @@ already part of the change request, and C6 to C15 came from the reading.
        traffic is predicted from the reads returned at the DFI.
      - ring and core_reset runs. A copy that counted the event in the
        clearing cycle failed core_reset (27 where 26 was due).
-     - RESULT_BENCH
+     - Passes in run 09
    * - C9
      - A decode that clears the wrong counter, ignores an address bit or
        takes 0x2C to 0x2F would pass writes of 0x1234 and clears of counters
@@ -441,7 +441,7 @@ already part of the change request, and C6 to C15 came from the reading.
        crc_replay.
      - core_reset, ring and crc_replay runs. A copy with hit[3] stuck at 1
        failed crc_replay.
-     - RESULT_BENCH
+     - Passes in run 09
    * - C10
      - The event that a clear drops is the one held in the events register
        in the access cycle, one cycle after its source, so a bench aligned
@@ -452,7 +452,7 @@ already part of the change request, and C6 to C15 came from the reading.
        where every offset that fits gives the same count.
      - core_reset run: 27 clears judged, 7 of them in the cycle of a read
        return.
-     - RESULT_BENCH
+     - Passes in run 09
    * - C11
      - A clear that meets a core reset, or that is taken just after one,
        meets counters that the reset has already cleared.
@@ -460,7 +460,7 @@ already part of the change request, and C6 to C15 came from the reading.
      - The cases are kept for the handshake (OK or ABORTED, data 0, no lost
        or repeated access). They are not counted as tests of the clear.
      - core_reset and ring runs.
-     - RESULT_BENCH
+     - Passes in run 09
    * - C12
      - The interface would still list the counters as read-only, without
        the outcomes where a clear meets an event or a reset.
@@ -475,7 +475,7 @@ already part of the change request, and C6 to C15 came from the reading.
      - Fill gives way only where a new cell lands, and a fill cell that comes
        back in its old place keeps its name.
      - frozen (cells_added) in the release 1.2 sign-off run.
-     - RESULT_C13
+     - Passes in run 09: 464 cells added, 1,020 fill cells new
    * - C14
      - The repairs judge timing on release 1.1's extraction, in which the
        rewired nets keep their old wires.
@@ -483,7 +483,7 @@ already part of the change request, and C6 to C15 came from the reading.
      - The ECO's result is extracted again, and its slack is read on that
        extraction. Sign-off extracts it afresh.
      - slack and electrical in the release 1.2 sign-off run.
-     - RESULT_C14
+     - Passes in run 09: slack unchanged from release 1.1
    * - C15
      - The twelve clear nets and 384 data nets run through one crowded
        corner, so the route could stop on pin access or exceed its bound.
@@ -492,4 +492,4 @@ already part of the change request, and C6 to C15 came from the reading.
        still marks are routed once more, and the stage stops on any marker
        that remains.
      - routing and frozen (nets_rerouted) in the release 1.2 sign-off run.
-     - RESULT_C15
+     - Passes in run 09: 1,295 nets rerouted, 0 violations

@@ -11,20 +11,26 @@ link and DRAM channel. The PHY slices and the transmit adapter abut the west
 edge, the channel controller the east edge, and the register ring and the scan
 ports leave from the south edge.
 
-The block is signed off. Run 08, one ``make signoff`` from a clean checkout,
-rebuilt it from synthesis on the fixed outline, routed it with no router
-violation, closed it with the ECO stage on sign-off's extraction, and gave
-SIGNOFF PASS on the eco variant's final database, which is the one that the
-hand-off views are written from. The views were written and read back in
-the same run.
+Release 1.2 is the hand-off. It is release 1.1 with the event counters
+cleared by a ring write of 0 (Vendace-MRL Interface, section 7.2), made as an
+ECO on release 1.1's final database: 464 cells were added beside the
+counters and the register access logic, no cell of release 1.1 moved, and
+ports, pins, outline and clock tree are unchanged. Run 09, one ``make
+signoff`` from a clean checkout, rebuilt release 1.1, ran the ECO, and wrote
+and read back both releases' views. Release 1.1 gave SIGNOFF PASS, and release
+1.2 gave SIGNOFF OPEN, whose one open item is a limit of the sign-off command's
+equivalence check that the project's own BDD proof stands in for (see the
+README). The views of release 1.2 are in ``build/views_counter_clear``.
 
-The figures in these notes were first measured on run 06, the eco variant,
-whose database differs from run 08's only in the route of the 21 nets that
-the ECO rerouted. Run 08 measured the same figures wherever they were
-compared: the worst slack of each mode and corner, the IR drop, the power,
-the utilization, the clock report, the crossing table, the scan chains and
-the views' read-back. The tables below keep run 06's name where their
-figures were not measured again.
+The figures in these notes were first measured on run 06, the eco variant of
+release 1.1. Runs 08 and 09 measured the same figures wherever they were
+compared, and the ECO of release 1.2 left them unchanged: the worst slack of
+each mode and corner, the IR drop, the power, the scan chains and the views'
+read-back. It moved the clock report by at most 0.4 ps and the crossing
+table by at most 0.7 ps, near the register ring's registers. Release 1.2's utilization is
+52.41% with tap cells (51.93% without). The per-port table of section 3.2 is
+generated from release 1.2's views in run 09. The other tables keep run 06's
+name where their figures were not measured again.
 
 1.1 Outline
 -----------
@@ -166,31 +172,12 @@ each mode, so they carry no budget.
 3.2 What the views give
 -----------------------
 
-The table below gives, for each group of ports in func (the scan ports in
-shift), the least slack that sign-off's constraints leave at the port and the
-arcs of the timing model. Slack includes the 5% OCV derates, and the model's
-arcs do not. All figures are from run 06, the eco variant, in ps.
+The table below is generated from the hand-off views of the release run by
+``make port-table``. It gives, for each group of ports in func (the scan ports
+in shift), the least slack that sign-off's constraints leave at the port and
+the arcs of the timing model. Every group meets its budget in both modes.
 
-=================================  ========  ========  =======  ==============================  ==============================
-Ports                              Clock     Setup SS  Hold FF  Model at SS                     Model at FF
-=================================  ========  ========  =======  ==============================  ==============================
-``rx_dataK``, ``rx_validK``,       rx_clkK   +145.4    +498.9   setup -67.6, hold 175.7         setup -40.6, hold 100.5
-``rx_markerK``
-``dfi_rddata``,                    core_clk  +386.2    +13.2    setup -35.5, hold 144.6         setup -59.1, hold 105.9
-``dfi_rddata_valid``
-``ring_in_*``                      ring_clk  +1,488.0  +9.3     setup 301.4, hold 6.2           setup 162.6, hold 10.3
-``rsp_*``                          core_clk  +403.8    +46.4    clock-to-output 357.6 to 498.1  clock-to-output 206.5 to 275.2
-``lnk_*``                          core_clk  +410.0    +58.9    clock-to-output 383.1 to 488.5  clock-to-output 221.3 to 271.2
-``dfi_*`` outputs                  core_clk  +441.4    +35.9    clock-to-output 337.4 to 463.3  clock-to-output 195.4 to 254.0
-``ring_out_*``                     ring_clk  +1,705.4  +42.3    clock-to-output 161.7 to 217.0  clock-to-output 88.4 to 108.9
-``scan_in``, in shift              chain's   +391.0    +12.0    setup 126.8, hold 146.4         setup 83.7, hold 104.1
-``scan_out``, in shift             chain's   +5,379.8  +40.6    clock-to-output 214.8 to 448.6  clock-to-output 119.1 to 258.9
-=================================  ========  ========  =======  ==============================  ==============================
-
-The model columns give the largest setup and hold arc over a group's bits, and
-the range of its clock-to-output arcs, at zero input slew and a 5 fF load. A
-negative setup arc means that the clock reaches the capturing register later
-than the data. Every group meets its budget in both modes.
+.. include:: port_table.rst
 
 4 Clocks
 ========

@@ -21,6 +21,7 @@ Run                    Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Over
 06 2:1 die, ECO        sign-off, eco       +24.1     0           +5.3       0         0      16,478
 07 clean make signoff  sign-off, cut off    +24.1     0           +5.3       0         0      16,478
 08 clean make signoff  sign-off PASS, eco  +24.1     0           +5.3       0         0      16,478
+09 counter clear ECO   sign-off OPEN, ECO  +24.1     0           +5.3       0         0      16,520
 =====================  ==================  ========  ==========  =========  ========  =====  ==========
 
 Run 01 timed ideal clocks. Run 02 was stopped during hold repair, with its
@@ -38,7 +39,14 @@ on its own final extraction; the machine stopped during its sign-off run,
 which left no verdict. Run 08 is one ``make signoff`` from a fresh clone of
 commit 5558ea9 with an empty build folder, which gave SIGNOFF PASS with the
 own checks and views passing, and is listed with sign-off's figures on the
-eco variant.
+eco variant. Run 09 is one ``make signoff`` from a fresh clone of
+commit 892b7bb with an empty build folder. It rebuilt release 1.1, which gave
+SIGNOFF PASS again with run 08's database, and made release 1.2 by the
+counter clear ECO on that database, which gave SIGNOFF OPEN with only
+``equiv`` open on a tool row. It is listed with sign-off's figures on release
+1.2's database (counter_clear variant).
 
 ``runs/signoff.csv`` holds the figures of record, written by
-``signoff run --record`` in the whole sign-off run of run 08.
+``signoff run --record`` in the two whole sign-off runs of run 09, release
+1.1's rows under ``vendace_mrl`` and release 1.2's under
+``vendace_mrl_counter_clear``.

@@ -15,3 +15,19 @@ vendace_mrl,setup_slack_ns,0.024133
 vendace_mrl,synth_cells,63555
 vendace_mrl,timed_endpoints,55174
 vendace_mrl,wire_length_um,514972
+vendace_mrl_counter_clear,bench_cycles_per_completion,3.59
+vendace_mrl_counter_clear,bench_ingress_latency_cycles,12
+vendace_mrl_counter_clear,bench_read_to_response_cycles,5
+vendace_mrl_counter_clear,cell_area_um2,10308.4
+vendace_mrl_counter_clear,core_area_um2,31522
+vendace_mrl_counter_clear,die_area_um2,33592.3
+vendace_mrl_counter_clear,excepted_endpoints,2796
+vendace_mrl_counter_clear,exceptions,36
+vendace_mrl_counter_clear,hold_slack_ns,0.005347
+vendace_mrl_counter_clear,max_delays_ns,1.5
+vendace_mrl_counter_clear,period_ns,1.111
+vendace_mrl_counter_clear,power_mw,115.127
+vendace_mrl_counter_clear,setup_slack_ns,0.024133
+vendace_mrl_counter_clear,synth_cells,62415
+vendace_mrl_counter_clear,timed_endpoints,55174
+vendace_mrl_counter_clear,wire_length_um,516476

@@ -20,7 +20,7 @@ LEGEND       = 420
 FONT         = "DejaVu Sans"
 TEXT_PIXELS  = 16
 MACRO_PIXELS = 15
-MARK_PIXELS  = 10
+MARK_PIXELS  = 5
 
 OTHER_COLOUR = "#d2d2d2"
 FRAME_COLOUR = "#202020"
@@ -88,15 +88,20 @@ colours = dict(zip(units, PALETTE))
 # ECO cells
 # ------------------------------------------------------------------------------
 
-# Every instance counts, fill included, so that a refill shows as well.
+# Fill that gave way to new cells is counted, not marked.
 marks = []
+refill = 0
 if arguments.start:
     start_masters = {instance.getName(): instance.getMaster().getName()
                      for instance in read_block(arguments.start).getInsts()}
     for instance in block.getInsts():
-        if start_masters.get(instance.getName()) != instance.getMaster().getName():
+        if start_masters.get(instance.getName()) == instance.getMaster().getName():
+            continue
+        if instance.getMaster().getType() == "CORE_SPACER":
+            refill += 1
+        else:
             marks.append(instance.getBBox())
-    print(f"layout_picture: {len(marks)} instances new or changed against {arguments.start}")
+    print(f"layout_picture: {len(marks)} cells and {refill} fill cells new or changed against {arguments.start}")
 
 # ------------------------------------------------------------------------------
 # Canvas
@@ -232,6 +237,8 @@ if arguments.start:
     painter.setBrush(pya.QBrush(pya.QColor(MARK_COLOUR)))
     painter.drawEllipse(pya.QPointF(x + 11, y - 6), MARK_PIXELS / 2, MARK_PIXELS / 2)
     write(f"ECO cell, new or changed ({len(marks)})", x + 30, y, TEXT_PIXELS - 1)
+    y += TEXT_PIXELS + 8
+    write(f"new fill beside them: {refill}", x + 30, y, TEXT_PIXELS - 1)
 
 write("drawn by scripts/layout_picture.py", x, HEIGHT - MARGIN, 12, "#606060")
 
