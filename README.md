@@ -26,7 +26,7 @@ Release 1.2 is not signed off. Its one open item is a limit of the sign-off comm
 
 Release 1.1 stays as it was signed off in run 08: `make signoff` rebuilds it from the unchanged RTL, bench, model and flow, and run 09 reproduced run 08's final database file for file (netlist, DEF and database) and its figures. Release 1.0 was run 06's database, which was not signed off.
 
-Run 09 took 2 h 47 min, from 01:37:47 to 04:24:52 UTC, with exit status 0: 2 h 00 min to release 1.1's final database, 29 min for the ECO, and 18 min for release 1.2's sign-off run, with release 1.1's sign-off, views and own checks beside the ECO. `build/logs/stages.txt` holds the stage times, and the run record scales them to the slower machine of the same kind.
+Run 09 took 2 h 47 min, from 01:37:47 to 04:24:52 UTC, with exit status 0: 2 h 00 min to release 1.1's final database, 29 min for the ECO, and 18 min for release 1.2's sign-off run, with release 1.1's sign-off, views and own checks beside the ECO. `build/logs/stages.txt` holds the stage times, and the run record scales them to the slower machine of the same kind (about 4 h 54 min). Later commits change only documents and the generators of the picture and the port table, which `make signoff` does not run.
 
 ## Release 1.2: counter clear
 
@@ -35,7 +35,7 @@ In release 1.1 the twelve event counters (0x20 to 0x2B) are read-only and a writ
 The change is made the way a block already handed to integration is changed:
 
 - The RTL, bench, model and case change is `eco/counter_clear/counter_clear.patch`. make applies it to a copy in `build/counter_clear/source` and synthesizes the copy in the counter_clear flow variant. That netlist is the configuration's synthesis netlist.
-- `eco/counter_clear/eco_edit.tcl` edits release 1.1's final database at the gate level: an AND gate at the data input of each of the 384 counter registers, 32 `ack_rdata` registers and the `ack_status` register, and a write decode of 30 cells with a buffer on each clear. The 464 cells are placed in free sites beside the registers that they serve, with every start cell locked. Fill gives way only where they land.
+- `eco/counter_clear/eco_edit.tcl` edits release 1.1's final database at the gate level: an AND gate at the data input of each of the 384 counter registers, 32 `ack_rdata` registers and the `ack_status` register, and a write decode of 34 cells with 13 buffers on the clears. The 464 cells are placed in free sites beside the registers that they serve, with every start cell locked. Fill gives way only where they land.
 - The repairs see every start cell as don't-touch, in both modes at both corners. They found nothing to repair.
 - The closing ECO's router routes the 923 changed nets, and 376 more whose kept wires blocked a new cell's pin. The router's check marked one corner-spacing conflict away from its tile edges, and the two nets that it names were routed once more (1,295 nets rerouted in all).
 - The configuration holds the ECO to release 1.1's database in `[frozen]` (ports, pins, pin order, outline, clock tree, placement) and to its plan in goals: no cell moved, at most 520 cells added and 1,500 nets rerouted (`eco/counter_clear/plan.rst`).
@@ -95,11 +95,11 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make picture PICTURE_CAPTION=... [PICTURE_START=...]` | Draws `doc/layout.png` from a final database, marking the cells that are new against the start database |
 | `make signoff` | Rebuilds release 1.1 to GDS from a clean checkout and runs release 1.2's ECO on it. Release 1.1's sign-off run (`signoff run signoff/vendace_mrl.toml -D variant=eco --record`), own checks and views run beside the ECO; release 1.2's sign-off run (`signoff run signoff/vendace_mrl_counter_clear.toml --record`), own checks, `register-equiv` and views follow it. The patched synthesis and release 1.2's function checks run beside the base flow. Stage times go to `build/logs/stages.txt`, and the target fails if anything failed |
 
-CI aims at 20 minutes. On a clean checkout of commit 3a008c9 with an empty HOME it
-took 15.4 minutes (924 s), with run 08's release sign-off run beside it
-(10.9 minutes on commit ba4b57a beside run 08's synthesis and placement): the function checks and the flow through global
-placement run side by side. CI places without the timing- and
-routability-driven passes.
+CI aims at 20 minutes. On a clean checkout of commit 2db6028 with an empty
+HOME it took 9.3 minutes (559 s), and 10.6 minutes (634 s) on commit 892b7bb
+beside run 09's global and detailed route. The function checks of both
+releases and the flow through global placement run side by side. CI places
+without the timing- and routability-driven passes.
 
 The project needs these installed tools: the `signoff` command, which is the
 project's sign-off and the only judge of it (only SIGNOFF PASS is signed off),
