@@ -22,6 +22,7 @@ include mk/picture.mk
 include mk/register_equiv.mk
 include mk/port_table.mk
 include mk/grade.mk
+include mk/low_power.mk
 include mk/frame.mk
 include mk/ir_estimate.mk
 
