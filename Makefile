@@ -9,7 +9,7 @@ SIGNOFF    := signoff/$(DESIGN).toml
 NUM_CORES  ?= 4
 export TMPDIR ?= /tmp
 
-.PHONY: all ci ci-function ci-flow ci-grade check-lock gray bench model synth place route final views signoff signoff-extras signoff-early own-checks clean
+.PHONY: all ci ci-function ci-flow ci-grade ci-low-power check-lock gray bench model synth place route final views signoff signoff-extras signoff-early own-checks clean
 
 all: final
 
@@ -32,9 +32,17 @@ include mk/ir_estimate.mk
 
 # The function checks of every release and the flow run side by side. The
 # 1.0 GHz grade adds its lock, design, bench and constraint checks, and the
-# abstract comparison is seen to fail on moved pins.
+# abstract comparison is seen to fail on moved pins. Release 2.1 adds its
+# lock, design, bench, coverage and mutants, its synthesis and early checks,
+# and the stage budget check on an over-budget log. The patched copies are
+# made first, once.
 ci: gray
-	$(MAKE) -j4 ci-function ci-flow counter-clear-function ci-grade
+	$(MAKE) --no-print-directory low-power-source
+	$(MAKE) -j4 ci-function ci-flow counter-clear-function ci-grade ci-low-power
+
+ci-low-power: stage-times-test
+	$(MAKE) --no-print-directory low-power-function
+	$(MAKE) --no-print-directory low-power-early
 
 ci-grade: lef-compare-test
 	$(MAKE) --no-print-directory grade-function

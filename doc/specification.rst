@@ -652,6 +652,37 @@ At most 128 reads (ROB) and 64 writes (write buffer) are outstanding, so at most
 192 of the 256 request-table entries are in use. The ingress queue holds 32
 commands, matching the command credits.
 
+8.4 SRAM clock gates (release 2.1)
+----------------------------------
+
+From release 2.1, each SRAM clock pin is driven through its own ``clock_gate``
+(ICGx1) in the wrapper, 19 gates in all. Each wrapper takes the gate enables as
+ports, and the enables equal the macro's own pin enables, so the gated macros
+make exactly the accesses of the ungated ones. Each wrapper asserts at every
+rising edge of core_clk that an enable at a macro pin implies its gate's
+enable.
+
+=====================  =====  =====================================================
+Wrapper                Gates  Gate enable
+=====================  =====  =====================================================
+sram_rob_bank          2      read clock: the drain's read of that half; write
+                              clock: the ROB write of that half
+sram_request_table     1      the macro's chip enable (tag read or admission write)
+sram_write_buffer      1      the macro's chip enable (DFI read or staged write)
+=====================  =====  =====================================================
+
+The ROB keeps the head slot's ready bits in two registers of their own, set a
+cycle ahead from the next head, so that the read enables are short enough for
+the gates. The drain and its timing are unchanged.
+
+Every SRAM clock gate has its test enable on ``scan_en``, like the
+elastic-buffer gates. It is 0 in func, so the macros are clocked only when
+enabled, and 1 in shift, so the macros are clocked every shift cycle as in
+release 2.0 and the shift timing at the macro pins is unchanged. The macros
+are not on the chains and their contents after shift are undefined. In
+capture (``scan_en`` 0) a macro is clocked only where its enable, set by the
+scan data, is high.
+
 9 Crossings
 ===========
 
@@ -1179,7 +1210,8 @@ flops first, and one on ring_clk. The 11 core chains hold about 820 flops each.
 A receive chain holds all rx flops of its slice, about 920 at EB_DEPTH 6. No chain ends on a synchronizer's first stage.
 
 Clock gates are ICGx1 cells behind the ``clock_gate`` wrapper, with their test
-enable on ``scan_en``. Each elastic-buffer entry has one. In test_mode the
+enable on ``scan_en``. Each elastic-buffer entry has one, and from release 2.1
+each SRAM clock pin has one (section 8.4). In test_mode the
 reset synchronizers pass their ports directly, so the tester controls the resets.
 A scan-shift simulation flushes a pattern through each chain.
 

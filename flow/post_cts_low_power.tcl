@@ -49,7 +49,7 @@ while {[llength $frontier]} {
     set frontier $later
 }
 if {[llength $leaves] == 0} {
-    utl::error FLW 954 "No leaf buffer of the core tree found."
+    utl::error FLW 994 "No leaf buffer of the core tree found."
 }
 
 # ------------------------------------------------------------------------------
@@ -95,7 +95,7 @@ foreach entry $::sram_clock_gates {
     lappend pairs [list $gate $inst $pin_name $best $level]
     incr count
 }
-utl::info FLW 955 "$count SRAM clock gates hung on the core tree."
+utl::info FLW 995 "$count SRAM clock gates hung on the core tree."
 
 # Tap rule: each gate moves to the level of its chain whose arrival, plus the
 # delay from the gate's clock pin to the macro pin, comes closest to the mean
@@ -128,6 +128,7 @@ proc pin_arrival {inst pin_name} {
 }
 
 global_connect
+detailed_placement
 estimate_parasitics -placement
 set target [mean_register_arrival]
 set moved 0
@@ -149,13 +150,20 @@ foreach pair $pairs {
 }
 estimate_parasitics -placement
 set target [mean_register_arrival]
+set astray 0
 foreach pair $pairs {
     lassign $pair gate inst pin_name
-    utl::info FLW 956 [format "%s/%s at %+.1f ps from the registers' mean, gate clock %.1f ps ahead" \
-        [$inst getName] $pin_name [expr {[pin_arrival $inst $pin_name] - $target}] \
-        [expr {$target - [pin_arrival $gate CLK]}]]
+    set error [expr {[pin_arrival $inst $pin_name] - $target}]
+    utl::info FLW 996 [format "%s/%s at %+.1f ps from the registers' mean, gate clock %.1f ps ahead" \
+        [$inst getName] $pin_name $error [expr {$target - [pin_arrival $gate CLK]}]]
+    if {abs($error) > 40.0} { incr astray }
 }
-utl::info FLW 957 "$moved of $count gates moved by the tap rule; registers' mean arrival [format %.1f $target] ps."
+utl::info FLW 997 "$moved of $count gates moved by the tap rule; registers' mean arrival [format %.1f $target] ps."
+
+# Half the skew limit: a pin further off means a tap on the wrong branch.
+if {$astray} {
+    utl::error FLW 998 "$astray SRAM clock pins lie more than 40 ps from the registers' mean arrival."
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains along the tree

@@ -23,10 +23,10 @@ foreach inst [[ord::get_db_block] getInsts] {
             }
         }
         if {$gate eq ""} {
-            utl::error FLW 950 "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate."
+            utl::error FLW 990 "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate."
         }
         if {[llength [$net getITerms]] != 2} {
-            utl::error FLW 951 "Gate [$gate getName] drives more than [$inst getName]/[[$iterm getMTerm] getName]."
+            utl::error FLW 991 "Gate [$gate getName] drives more than [$inst getName]/[[$iterm getMTerm] getName]."
         }
 
         set clock_pin [$gate findITerm CLK]
@@ -35,6 +35,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 if {[llength $::sram_clock_gates] != 19} {
-    utl::error FLW 952 "[llength $::sram_clock_gates] SRAM clock gates found, not 19."
+    utl::error FLW 992 "[llength $::sram_clock_gates] SRAM clock gates found, not 19."
 }
-utl::info FLW 953 "19 SRAM clock gates held off the tree."
+utl::info FLW 993 "19 SRAM clock gates held off the tree."

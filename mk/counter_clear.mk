@@ -15,6 +15,10 @@ CC_RESULTS = $(WORK_HOME)/results/asap7/vendace_mrl/$(CC_VARIANT)
 CC_LOGS    = $(WORK_HOME)/logs/asap7/vendace_mrl/$(CC_VARIANT)
 CC_SIGNOFF = signoff/vendace_mrl_$(CC_VARIANT).toml
 
+# Copies are made in a folder named after this make's process, so that the
+# parallel CI targets that each ask for a copy never share a scratch folder.
+SOURCE_TAG := $(shell echo $$PPID)
+
 .PHONY: counter-clear-source counter-clear-synth counter-clear-cases-check counter-clear-function
 
 # ------------------------------------------------------------------------------
@@ -25,15 +29,15 @@ CC_SIGNOFF = signoff/vendace_mrl_$(CC_VARIANT).toml
 # design.json and the bench's case paths are made to name the copy. The copy
 # is replaced only when its content changes.
 counter-clear-source:
-	@rm -rf $(CC_DIR)/source.new && mkdir -p $(CC_DIR)/source.new
-	@cd $(PROJECT_ROOT) && cp -r --parents $(CC_COPIED) $(CC_DIR)/source.new/
-	@patch -p1 --quiet --no-backup-if-mismatch -d $(CC_DIR)/source.new < $(CC_PATCH)
-	@sed -i 's|"tests/cases/|"$(CC_SOURCE)/tests/cases/|g' $(CC_DIR)/source.new/tb/*.sv
-	@python3 $(PROJECT_ROOT)/eco/$(CC_VARIANT)/relocate.py $(CC_DIR)/source.new/design.json $(CC_SOURCE)
-	@if diff -r -q $(CC_DIR)/source.new $(CC_DIR)/source > /dev/null 2>&1; then \
-	    rm -rf $(CC_DIR)/source.new; \
+	@rm -rf $(CC_DIR)/source.new.$(SOURCE_TAG) && mkdir -p $(CC_DIR)/source.new.$(SOURCE_TAG)
+	@cd $(PROJECT_ROOT) && cp -r --parents $(CC_COPIED) $(CC_DIR)/source.new.$(SOURCE_TAG)/
+	@patch -p1 --quiet --no-backup-if-mismatch -d $(CC_DIR)/source.new.$(SOURCE_TAG) < $(CC_PATCH)
+	@sed -i 's|"tests/cases/|"$(CC_SOURCE)/tests/cases/|g' $(CC_DIR)/source.new.$(SOURCE_TAG)/tb/*.sv
+	@python3 $(PROJECT_ROOT)/eco/$(CC_VARIANT)/relocate.py $(CC_DIR)/source.new.$(SOURCE_TAG)/design.json $(CC_SOURCE)
+	@if diff -r -q $(CC_DIR)/source.new.$(SOURCE_TAG) $(CC_DIR)/source > /dev/null 2>&1; then \
+	    rm -rf $(CC_DIR)/source.new.$(SOURCE_TAG); \
 	else \
-	    rm -rf $(CC_DIR)/source && mv $(CC_DIR)/source.new $(CC_DIR)/source && echo "patched copy in $(CC_SOURCE)"; \
+	    rm -rf $(CC_DIR)/source && mv $(CC_DIR)/source.new.$(SOURCE_TAG) $(CC_DIR)/source && echo "patched copy in $(CC_SOURCE)"; \
 	fi
 
 counter-clear-cases-check: counter-clear-source

@@ -43,13 +43,13 @@ LP_ORFS = $(MAKE) -j1 --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makef
 # and the functional constraints come from release 2.1's limits. Each file is
 # replaced only when its content changes.
 low-power-source: counter-clear-source
-	@rm -rf $(LP_DIR)/source.new && mkdir -p $(LP_DIR)/source.new $(LP_DIR)/constraints
-	@cp -r $(CC_DIR)/source/rtl $(LP_DIR)/source.new/
-	@patch -p1 --quiet --no-backup-if-mismatch -d $(LP_DIR)/source.new < $(LP_PATCH)
-	@if diff -r -q $(LP_DIR)/source.new $(LP_DIR)/source > /dev/null 2>&1; then \
-	    rm -rf $(LP_DIR)/source.new; \
+	@rm -rf $(LP_DIR)/source.new.$(SOURCE_TAG) && mkdir -p $(LP_DIR)/source.new.$(SOURCE_TAG) $(LP_DIR)/constraints
+	@cp -r $(CC_DIR)/source/rtl $(LP_DIR)/source.new.$(SOURCE_TAG)/
+	@patch -p1 --quiet --no-backup-if-mismatch -d $(LP_DIR)/source.new.$(SOURCE_TAG) < $(LP_PATCH)
+	@if diff -r -q $(LP_DIR)/source.new.$(SOURCE_TAG) $(LP_DIR)/source > /dev/null 2>&1; then \
+	    rm -rf $(LP_DIR)/source.new.$(SOURCE_TAG); \
 	else \
-	    rm -rf $(LP_DIR)/source && mv $(LP_DIR)/source.new $(LP_DIR)/source && echo "gated copy in $(LP_SOURCE)"; \
+	    rm -rf $(LP_DIR)/source && mv $(LP_DIR)/source.new.$(SOURCE_TAG) $(LP_DIR)/source && echo "gated copy in $(LP_SOURCE)"; \
 	fi
 	@sed 's|"$(CC_SOURCE)/rtl/|"$(LP_SOURCE)/rtl/|' $(CC_DIR)/source/design.json > $(LP_DESIGN).rtl
 	@python3 $(PROJECT_ROOT)/scripts/grade_design.py $(LP_DESIGN).rtl $(LP_LIMITS) $(LP_DESIGN).new

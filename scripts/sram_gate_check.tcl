@@ -31,13 +31,14 @@ proc driver_of {net} {
     return [lindex $drivers 0]
 }
 
-proc is_buffer {inst} {
-    return [regexp {^BUF} [[$inst getMaster] getName]]
+proc is_buffer {inst inverters} {
+    set pattern [expr {$inverters ? {^(BUF|INV)} : {^BUF}}]
+    return [regexp $pattern [[$inst getMaster] getName]]
 }
 
-# Walks up from a net through buffers alone, and returns the first driver
-# that is not a buffer, with the number of buffers passed.
-proc source_of {net} {
+# Walks up from a net through buffers (and inverters, if asked) and returns
+# the first driver that is neither, with the number of cells passed.
+proc source_of {net {inverters 0}} {
     set buffers 0
     while {1} {
         if {$net eq "NULL"} { return [list "" $buffers] }
@@ -45,7 +46,7 @@ proc source_of {net} {
         if {$driver eq ""} { return [list "" $buffers] }
         if {[string match *dbBTerm* $driver]} { return [list $driver $buffers] }
         set inst [$driver getInst]
-        if {![is_buffer $inst]} { return [list $driver $buffers] }
+        if {![is_buffer $inst $inverters]} { return [list $driver $buffers] }
         set net [[$inst findITerm A] getNet]
         incr buffers
     }
@@ -91,11 +92,16 @@ foreach inst [$block getInsts] {
             incr failures
             continue
         }
-        set enable [[$gate findITerm ENA] getNet]
-        set enable_driver [expr {$enable eq "NULL" ? "" : [driver_of $enable]}]
-        if {$enable_driver eq "" || [string match *dbBTerm* $enable_driver]
-            || [string match TIE* [[[$enable_driver getInst] getMaster] getName]]} {
+        lassign [source_of [[$gate findITerm ENA] getNet] 1] enable_source
+        if {$enable_source eq "" || [string match *dbBTerm* $enable_source]
+            || [string match TIE* [[[$enable_source getInst] getMaster] getName]]} {
             puts "FAIL $pin: gate [$gate getName] has no enable from the logic"
+            incr failures
+            continue
+        }
+        lassign [source_of [[$gate findITerm SE] getNet]] test_source
+        if {$test_source eq "" || ![string match *dbBTerm* $test_source] || [$test_source getName] ne "scan_en"} {
+            puts "FAIL $pin: gate [$gate getName] does not take its test enable from scan_en"
             incr failures
             continue
         }
