@@ -55,8 +55,13 @@ Each SRAM wrapper instantiates ``clock_gate`` (ICGx1) for each clock pin and
 takes the gate's enable as a port of its own. The enables are the macro's own
 pin enables, so the gated macro makes exactly the accesses of the ungated
 one. Each wrapper asserts, at every rising edge of the ungated clock, that an
-enable at a macro pin implies its gate's enable, and all twelve runs of the
-locked bench check this on the RTL.
+enable at a macro pin implies its gate's enable. In this design every gate
+enable is the very net of its macro enable, so the assertion holds by
+construction. It is there for any later change that separates the two, and
+it is seen to fire on a copy with one write gate held shut (``make
+low-power-assertion-test``). The locked bench runs with it on the RTL, and
+gate-level simulation of both netlists checks the data that the gated
+macros return.
 
 =====================  ========  ===============================================
 Wrapper                Gates     Enable and its source
@@ -120,40 +125,52 @@ flow/post_cts_low_power.tcl hangs each gate on the net above those three
 buffers, measures the delay from the gate's clock pin to the macro pin, and
 moves the gate to the level of that leaf's chain whose arrival plus this
 delay comes closest to the mean. The hook logs each pin's distance from the
-mean (FLW-0956).
+mean (FLW-0996).
 
 The gate's clock pin then arrives one tree level earlier than in release 2.0,
-about three buffer delays ahead of the registers, so its enable is due early:
+about three buffer delays ahead of the registers, so its enable is due early.
+The ICGx1 enable setup at SS is 55 to 86 ps over the slews of the tree, and
+the two clock paths part below the tree's fourth level, so the 5% OCV derates
+apply to about 150 ps of late launch clock and 180 ps of early capture clock.
 
 =============================================  ==========
 Term at SS                                     ps
 =============================================  ==========
 core_clk period                                1000
 setup uncertainty                              -30
-gate clock ahead of the registers' mean        -80 to -100
-ICGx1 enable setup                             about -20
-budget from a register at the mean arrival     about 850
+gate clock ahead of the registers' mean        -90 to -115
+OCV on the parted clock paths                  about -15
+ICGx1 enable setup                             -55 to -86
+budget from a register at the mean arrival     about 750 to 800
 =============================================  ==========
 
 Every enable in section 3 is a short cone of registered bits but one:
-the request table's enable ORs admission's ``fire``, which is the admission
-decision itself, into the ROB's tag read (an 8-bit compare and subtract of
-its fetch, head and tail registers). Release 2.0 met that cone at the macro's
-enable pin, whose setup is longer than the gate's, so its slack at the gate
-is read at the clock-tree stage of the first run. If it misses, the
-request table's gate enable becomes a registered superset. Hold at the gate
-gains the same 80 to 100 ps, because the enable's register is clocked after
-the gate.
+the request table's enable ORs admission's ``fire`` into the ROB's tag read
+(an 8-bit compare and subtract of the fetch, head and tail registers), and
+``fire`` itself reads that tag read, the ROB's allocation compare and the
+scheduler's room. The ROB's read enables drive 4 macro enables, 4 gates and
+the response registers' enables, so their nets are buffered. On the clock
+tree database of the first trial (estimated parasitics, SS with OCV), the
+slack at the gates' enables was at least +113 ps on the ROB read gates,
++167.8 ps on the request table's gate and over +300 ps on the write gates.
+The worst core_clk endpoint there (+42.9 ps) was an elastic-buffer gate, as
+in release 2.0, so no enable needed further pipelining. Should the request
+table's gate miss at sign-off, its enable becomes a registered superset
+(the held admission command or a pending tag fetch). Hold at the gate gains
+the same 90 to 115 ps, because the enable's register is clocked after the
+gate.
 
 6 Clock tree and hold
 =====================
 
 The gates are off the core tree while the tree is built
 (flow/pre_cts_low_power.tcl) and hang on it afterwards, as release 2.0's
-BUFx4 drivers did, so the tree itself is built as in release 2.0. Each gate is
-placed 4 um beside its macro's clock pin and the BUFx4 2 um beside it, since
-the dont-use list bars every ICG from the repairs and an ICGx1 cannot drive
-the 25 fF pin within the 60 ps slew limit. The own clock report counts the
+BUFx4 drivers did, so the tree itself is built as in release 2.0. Each gate and
+its BUFx4 are put at the macro's clock pin and legalized out of the macro's
+pin-side blockage before the tap is measured, since the dont-use list bars
+every ICG from the repairs and an ICGx1 cannot drive the 25 fF pin within the
+60 ps slew limit. The hook stops the run if any pin lies more than 40 ps, half
+the skew limit, from the registers' mean. The own clock report counts the
 SRAM pins in skew and slew as before.
 
 Hold at the macros' input pins is read at FF after the tree and after the
@@ -164,7 +181,8 @@ flow's 10 ps hold margin and the ECO's repairs cover.
 A flow check (scripts/sram_gate_check.tcl, ``make low-power-gate-check``)
 fails unless each of the 19 macro clock pins is driven through buffers alone
 by a gate of its own, whose clock comes from core_clk through buffers alone
-and whose enable is driven by logic. It runs at the end of the clock-tree
+whose enable is driven by logic and whose test enable comes from scan_en. It
+runs at the end of the clock-tree
 stage and on the final database, and ``make low-power-gate-check-test`` shows
 it failing on release 2.0's clock-tree database.
 

@@ -660,7 +660,7 @@ From release 2.1, each SRAM clock pin is driven through its own ``clock_gate``
 ports, and the enables equal the macro's own pin enables, so the gated macros
 make exactly the accesses of the ungated ones. Each wrapper asserts at every
 rising edge of core_clk that an enable at a macro pin implies its gate's
-enable.
+enable, which holds by construction while the two are one net.
 
 =====================  =====  =====================================================
 Wrapper                Gates  Gate enable

@@ -31,7 +31,7 @@ LP_ORFS = $(MAKE) -j1 --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makef
 .PHONY: low-power low-power-source low-power-constraints-check low-power-synth low-power-floorplan \
         low-power-place low-power-cts low-power-route low-power-final low-power-eco low-power-function \
         low-power-early low-power-extras low-power-gate-check low-power-gate-check-test \
-        low-power-assertion-test low-power-assertion-case low-power-activity stage-times-test
+        low-power-assertion-test low-power-assertion-case low-power-activity stage-times-test gate-lockstep
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -351,3 +351,23 @@ stage-times-test:
 	grep -q "^FAIL route took 75.0 min against 60" $(PROJECT_ROOT)/build/stage_times_test.log \
 	    || { echo "STAGE TIMES TEST FAILED: not failed on the route stage"; exit 1; }; \
 	echo "STAGE TIMES TEST PASSED: the over-budget route stage failed"
+
+# ------------------------------------------------------------------------------
+# Gated register files against ungated twins
+# ------------------------------------------------------------------------------
+
+# The two mutant survivors on the read gates (a gate held open, ren_in held
+# high) run all twelve bench runs beside ungated twins and must read the same
+# data; the read gates held shut must make the twins disagree.
+LP_LOCKSTEP_CASES = none test_enable read_enable gate_shut
+
+gate-lockstep: low-power-source
+	@mkdir -p $(LP_REPORTS); failed=; \
+	for case in $(LP_LOCKSTEP_CASES); do \
+	    cd $(PROJECT_ROOT) && python3 scripts/gate_lockstep.py $(LP_DIR)/source/rtl $(CC_DIR)/source/tb \
+	        $(LP_DIR)/lockstep/$$case $$case || failed="$$failed $$case"; \
+	done 2>&1 | tee $(LP_REPORTS)/gate_lockstep.txt; \
+	grep -q "FAILED\|Traceback\|gate_lockstep: [^c]" $(LP_REPORTS)/gate_lockstep.txt \
+	    && { echo "GATE LOCKSTEP FAILED"; exit 1; }; \
+	[ $$(grep -c "PASSED" $(LP_REPORTS)/gate_lockstep.txt) -eq 4 ] || { echo "GATE LOCKSTEP FAILED"; exit 1; }; \
+	echo "GATE LOCKSTEP PASSED"
