@@ -31,7 +31,7 @@ LP_ORFS = $(MAKE) -j1 --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makef
 .PHONY: low-power low-power-source low-power-constraints-check low-power-synth low-power-floorplan \
         low-power-place low-power-cts low-power-route low-power-final low-power-eco low-power-function \
         low-power-early low-power-extras low-power-gate-check low-power-gate-check-test \
-        low-power-assertion-test low-power-assertion-case low-power-activity stage-times-test gate-lockstep
+        low-power-assertion-test low-power-assertion-case low-power-activity stage-times-test gate-lockstep macro-pin-timing
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -371,3 +371,23 @@ gate-lockstep: low-power-source
 	    && { echo "GATE LOCKSTEP FAILED"; exit 1; }; \
 	[ $$(grep -c "PASSED" $(LP_REPORTS)/gate_lockstep.txt) -eq 4 ] || { echo "GATE LOCKSTEP FAILED"; exit 1; }; \
 	echo "GATE LOCKSTEP PASSED"
+
+# ------------------------------------------------------------------------------
+# SRAM pins and gate enables, each corner in a session of its own
+# ------------------------------------------------------------------------------
+
+MACRO_TIMING_ODB  ?= $(LP_ECO)/6_final.odb
+MACRO_TIMING_SPEF ?= $(LP_ECO)/6_final.spef
+
+macro-pin-timing:
+	@mkdir -p $(LP_REPORTS)
+	@for corner in slow fast; do \
+	    cd $(PROJECT_ROOT) && MACRO_CORNER=$$corner MACRO_ODB=$(MACRO_TIMING_ODB) MACRO_SPEF=$(MACRO_TIMING_SPEF) \
+	        MACRO_SDC=$(LP_SDC) FLOW_HOME=$(FLOW_HOME) openroad -no_init -threads 2 -exit \
+	        scripts/macro_pin_timing.tcl > $(LP_REPORTS)/macro_pin_timing_$$corner.log 2>&1 & \
+	done; wait; \
+	for corner in slow fast; do \
+	    grep -q "^FAIL\|Signal\|Error" $(LP_REPORTS)/macro_pin_timing_$$corner.log \
+	        && { grep -m3 "^FAIL\|Signal\|Error" $(LP_REPORTS)/macro_pin_timing_$$corner.log; exit 1; }; \
+	    grep -E "^(SRAM|u_)" $(LP_REPORTS)/macro_pin_timing_$$corner.log; \
+	done
