@@ -218,7 +218,7 @@ scripts/stage_times.py sets the logged ends against them.
 ==================================================  =======
 Stage                                               Minutes
 ==================================================  =======
-gated copy, SDC, synthesis                          5
+gated copy, SDC, synthesis                          8
 floorplan                                           15
 placement                                           8
 clock tree, gates, repair and gate check            12
@@ -228,4 +228,6 @@ closing ECO                                         30
 sign-off run, beside views and own checks           25
 ==================================================  =======
 
-The total is 163 minutes, against the limit of 180.
+The gated copy's synthesis takes about 6 minutes, against 2.2 for release
+2.0's, almost all of it in ABC's delay mapping (245 s), so its budget is 8.
+The total is 166 minutes, against the limit of 180.

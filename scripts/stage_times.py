@@ -17,7 +17,7 @@ TOTAL_LIMIT = 180.0
 
 # Stage, the stage whose end starts it, budget in minutes
 BUDGETS = [
-    ("synthesis",                  "make low-power started",   5),
+    ("synthesis",                  "make low-power started",   8),
     ("floorplan",                  "synthesis",                15),
     ("placement",                  "floorplan",                8),
     ("clock tree",                 "placement",                12),
