@@ -25,6 +25,8 @@ MARK_PIXELS  = 5
 OTHER_COLOUR = "#d2d2d2"
 FRAME_COLOUR = "#202020"
 MARK_COLOUR  = "#e000e0"
+GATE_COLOUR  = "#00c8ff"
+GATE_PIXELS  = 12
 
 # Strong colours first, since the largest units take them
 PALETTE = ["#4363d8", "#e6194b", "#3cb44b", "#f58231", "#911eb4", "#42d4f4",
@@ -42,6 +44,7 @@ parser.add_argument("png", help="picture to write")
 parser.add_argument("--caption", required=True, help="run and variant, for example 'release 1.2, run 09'")
 parser.add_argument("--start", help="database before the ECO, whose new or changed cells are marked")
 parser.add_argument("--small", help="a copy 600 pixels wide, for the README")
+parser.add_argument("--gates", action="store_true", help="mark the clock gates that drive SRAM clock pins")
 arguments = parser.parse_args()
 
 
@@ -103,6 +106,33 @@ if arguments.start:
         else:
             marks.append(instance.getBBox())
     print(f"layout_picture: {len(marks)} cells and {refill} fill cells new or changed against {arguments.start}")
+
+# ------------------------------------------------------------------------------
+# SRAM clock gates
+# ------------------------------------------------------------------------------
+
+# A gate is found from the macro's clock pin through buffers.
+def driver_of(net):
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getInst()
+    return None
+
+
+gates = []
+if arguments.gates:
+    for instance in block.getInsts():
+        if not instance.getMaster().isBlock():
+            continue
+        for iterm in instance.getITerms():
+            if not iterm.isInputSignal() or not iterm.getMTerm().getName().endswith("clk"):
+                continue
+            driver = driver_of(iterm.getNet())
+            while driver is not None and driver.getMaster().getName().startswith("BUF"):
+                driver = driver_of(driver.findITerm("A").getNet())
+            if driver is not None and driver.getMaster().getName().startswith("ICG"):
+                gates.append(driver.getBBox())
+    print(f"layout_picture: {len(gates)} SRAM clock gates marked")
 
 # ------------------------------------------------------------------------------
 # Canvas
@@ -198,6 +228,11 @@ painter.setBrush(pya.QBrush(pya.QColor(MARK_COLOUR)))
 for box in marks:
     painter.drawEllipse(area(box).center(), MARK_PIXELS / 2, MARK_PIXELS / 2)
 
+painter.setPen(pen("#000000", 2))
+painter.setBrush(pya.QBrush(pya.QColor(GATE_COLOUR)))
+for box in gates:
+    painter.drawEllipse(area(box).center(), GATE_PIXELS / 2, GATE_PIXELS / 2)
+
 # ------------------------------------------------------------------------------
 # Caption and legend
 # ------------------------------------------------------------------------------
@@ -240,6 +275,13 @@ if arguments.start:
     write(f"ECO cell, new or changed ({len(marks)})", x + 30, y, TEXT_PIXELS - 1)
     y += TEXT_PIXELS + 8
     write(f"new fill beside them: {refill}", x + 30, y, TEXT_PIXELS - 1)
+
+if arguments.gates:
+    y += row
+    painter.setPen(pen("#000000", 2))
+    painter.setBrush(pya.QBrush(pya.QColor(GATE_COLOUR)))
+    painter.drawEllipse(pya.QPointF(x + 11, y - 6), GATE_PIXELS / 2, GATE_PIXELS / 2)
+    write(f"SRAM clock gate ({len(gates)})", x + 30, y, TEXT_PIXELS - 1)
 
 write("drawn by scripts/layout_picture.py", x, HEIGHT - MARGIN, 12, "#606060")
 
