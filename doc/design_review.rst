@@ -681,3 +681,147 @@ that reading, and V13 and V14 from the first clean run of the grade (run 11).
        frame with core_clk and VDD moved by a track.
      - frame-compare in make grade; frame-compare-test on run 11's database.
      - Passes: run 14's frame-compare; both moved copies fail
+
+7 Release 2.1, SRAM clocks gated
+================================
+
+Release 2.1 gates each SRAM clock pin with its macro's own enables to bring
+the grade's power under 95 mW (Vendace-MRL Release 2.1 Implementation Plan).
+P1 to P3 were settled with the request. The plan, the patch, the clock hooks
+and the checks were then read against the requirements, before the first
+full run, by a reading that took no part in them and tried to break the gate
+enables, the test enable, the tree with 19 more gates, gate-level simulation,
+the power estimate and the workload. R1 to R6 came from that reading, and M1
+from release 2.1's first mutant draw. The results name run 15, the clean
+``make low-power``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 24 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Result
+   * - P1
+     - Release 2.0's hooks take every macro clock pin off its net before the
+       tree and drive it with a BUFx4 from the ungated tree afterwards, so the
+       19 gates would drive nothing, power would stay near 127 mW and equiv
+       would fail. Without the hooks an ICGx1 drives the 25 fF pin with about
+       156 ps of slew.
+     - serious
+     - Release 2.1 has hooks of its own (flow/pre_cts_low_power.tcl and
+       flow/post_cts_low_power.tcl), read only by its variant. Each gate
+       drives its pin through a BUFx4 beside the macro. scripts/
+       sram_gate_check.tcl fails unless every macro clock pin has a gate of
+       its own, clocked from core_clk, with an enable from the logic and its
+       test enable from scan_en.
+     - The gate check at the clock-tree stage and on the final database;
+       make low-power-gate-check-test on release 2.0's clock-tree database;
+       equiv and power in the sign-off run.
+     - RUN15_P1
+   * - P2
+     - Gates at the present tap add 35 to 45 ps at SS before the macro pins,
+       against 13.7 ps of skew margin and +5.5 ps of hold at FF.
+     - serious
+     - Tap rule: the gate taps the net above the last three tree buffers and
+       moves to the level whose arrival brings the pin nearest the
+       registers' mean; the hook stops past 40 ps. Enables were budgeted
+       (plan, section 5). The ROB read enables, which passed a 128-to-1
+       select, are computed from registered head ready bits.
+     - The own clock report; hold at the macros' inputs at FF and the gate
+       enables at SS (make macro-pin-timing); the sign-off run.
+     - RUN15_P2
+   * - P3
+     - equiv and rtl compare release 2.1 only with its own synthesis and RTL,
+       so a missed access would be caught by the bench alone.
+     - moderate
+     - Each wrapper takes its gate enables as ports and asserts at every
+       rising edge that a macro enable implies its gate enable.
+       make low-power-assertion-test fires the assertion on an edited copy.
+       make gate-lockstep compares every ROB register file with an ungated
+       twin in all twelve runs.
+     - The locked bench on the RTL and both netlists; the assertion test;
+       the lockstep check.
+     - RUN15_P3
+   * - R1
+     - The plan took the gate's enable setup as 20 ps and left out OCV. The
+       ICGx1 enable setup at SS is 55 to 86 ps, and the request table's
+       enable reads admission's fire, which itself reads the tag fetch.
+     - moderate
+     - The plan's budget table corrected (750 to 800 ps). The enables were
+       read on the clock-tree trial: request table +167.8 ps, ROB read gates
+       at least +113 ps, worst core endpoint +42.9 ps on an elastic-buffer
+       gate. A registered superset stands ready for the request table.
+     - Gate enables at SS in make macro-pin-timing and sign-off's slack.
+     - RUN15_R1
+   * - R2
+     - The tap rule could leave a pin late and nothing would stop the run.
+       Its estimate leaves out the wire to the gate.
+     - moderate
+     - The gates are legalized before the tap is measured, the rule is
+       measured again after the moves, and the hook stops if a pin lies more
+       than 40 ps from the registers' mean (FLW-0998).
+     - FLW-0996 lines at the clock-tree stage; the own clock report.
+     - RUN15_R2
+   * - R3
+     - The gates and their buffers were set inside the macros' pin-side
+       blockages, and each bank's read and write pairs on top of each other,
+       and the tap was measured there.
+     - minor
+     - detailed_placement runs before the tap is measured.
+     - check_placement at the clock-tree stage.
+     - RUN15_R3
+   * - R4
+     - The wrapper assertions cannot fail in this design, since each gate
+       enable is the very net of its macro enable, so they do not show that
+       the gated macros make the same accesses.
+     - minor
+     - The plan and the specification say the assertion holds by
+       construction and guards later changes. make gate-lockstep compares
+       each gated ROB register file with an ungated twin in all twelve runs,
+       and gate-level simulation of both netlists checks the data.
+     - make gate-lockstep; gatesim in the sign-off run.
+     - Passes: the twins read the same data in all twelve runs, and differ in
+       11 of 12 with the read gates held shut
+   * - R5
+     - The gate check did not look at the test enable, and a tie cell behind
+       a buffer on the enable would pass.
+     - minor
+     - The check walks the test enable to scan_en and the enable through
+       buffers and inverters before its tie test. Requiring the gate and
+       macro enables to share a source was not added, because repairs may
+       clone their driver.
+     - The gate check's PASS lines.
+     - Passes on the clock-tree trial's database
+   * - R6
+     - The make targets that test the gate check and the stage budget check
+       were read as tests of build scripts, which the requirements leave out.
+     - minor
+     - Kept. The project's rules require every check that it writes to be
+       seen to fail once on a bad input, and the request asks for the gate
+       check's failure on a database without gates.
+     - make low-power-gate-check-test; make stage-times-test in CI.
+     - Both fail their bad inputs as expected
+   * - M1
+     - Release 2.1's mutant draw catches 25 of 30 against 26. The survivors
+       are release 2.0's four (section 4) and one new one on a read gate:
+       its test enable stuck at 1, so the gate is always open. Like the
+       older survivor ren_in stuck at 1, it changes only a pin of a register
+       file whose read enable is low at the extra edges, so no output
+       changes, but the set-aside analysis counts the gated clock pin as a
+       change that spreads (its spread miter fails in frame 0) and the
+       equivalence proof stops at its CPU limit, also with patience = 4.
+     - serious
+     - Listed in tb/pending with a reason that starts with 'tool:'. The
+       design and the draw are unchanged, and the bench is locked, so no
+       test was added. make gate-lockstep stands in: all twelve runs with
+       each edit on every ROB register file beside an ungated twin give
+       equal read data. The other three survivors (a constant bit in frame
+       check, one in admission, and write_half stuck in the ROB's low ready
+       bits) are release 2.0's equivalent mutants of section 4, which no
+       test can catch.
+     - mutants in the sign-off run; make gate-lockstep.
+     - Open: mutants stays failed on the pending row

@@ -128,7 +128,7 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the Gray pointer test, `signoff run --only lock,design,bench,coverage,mutants` on releases 1.1 and 1.2 (release 1.2 on its patched copy), the flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed database, and `make ci-grade` for release 2.0 |
+| `make ci` | The test command, run by `.ci/run`: the Gray pointer test, `signoff run --only lock,design,bench,coverage,mutants` on releases 1.1 and 1.2 (release 1.2 on its patched copy), the flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed database, `make ci-grade` for release 2.0 and `make ci-low-power` for release 2.1 |
 | `make bench` | Builds the testbench with Verilator and runs its twelve runs |
 | `make model` | Runs the two Murphi models and their broken variants (rumur, outside CI) |
 | `make synth`, `place`, `cts`, `route`, `final` | Flow stages; each reruns when the content of its inputs changes |
@@ -141,7 +141,7 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make counter-clear-function` | `signoff run signoff/vendace_mrl_counter_clear.toml --only lock,design,bench,coverage,mutants` on the patched copy |
 | `make register-equiv EQUIV_GOLD=... EQUIV_GATE=...` | Proves by BDD that named registers (the CRC state by default) have equal next states in two netlists |
 | `make port-table PORT_VIEWS=... PORT_RUN=...` | Writes `doc/port_table.rst`, the per-port slack and model arcs of the integration notes, from a run's views |
-| `make picture PICTURE_CAPTION=... [PICTURE_START=...]` | Draws `doc/layout.png` from a final database, marking the cells that are new against the start database |
+| `make picture PICTURE_CAPTION=... [PICTURE_START=...] [PICTURE_GATES=1]` | Draws `doc/layout.png` from a final database, marking the cells that are new against the start database, or the SRAM clock gates |
 | `make grade` | Release 2.0, the 1.0 GHz grade, from a clean checkout: the patched copy, its synthesis with the generated 1.0 GHz SDC, floorplan with the added M7 pair, placement with the bank state anchored, clock tree, route, the closing ECO, then `signoff run signoff/vendace_mrl_1ghz.toml --record` beside the views (`build/views_1ghz`), own checks, frame and abstract comparison with release 1.1 and the ECO's dont-use check. Stage ends go to `build/1ghz/logs/stages.txt`, and the target fails if anything failed. It never rebuilds release 1.1 |
 | `make grade-synth`, `grade-place`, `grade-cts`, `grade-route`, `grade-final`, `grade-eco` | The grade's stages, each rerun when the content of its inputs changes |
 | `make ci-grade` | The grade's lock, design and bench, its SDC against the block's (`scripts/grade_constraints.py --check`), `signoff run --early` on its netlist, and the abstract comparison seen to fail on moved pins |
@@ -149,14 +149,28 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make lef-compare`, `frame-compare` | The grade's abstract against release 1.1's, and its final database against release 1.1's frame |
 | `make frame-compare-test FRAME_CHECK_ODB=...` | Holds a final database to the frame and to two copies with core_clk and VDD moved by a track, each of which must fail |
 | `make ir-estimate IR_ODB=... IR_POWER=...` | A static IR-drop estimate with the bumps as sources, for grids before routing |
+| `make low-power` | Release 2.1, the grade with gated SRAM clocks, from a clean checkout: the gated copy (`patches/low_power.patch` on release 1.2's patched copy), its synthesis, floorplan, placement, clock tree with the SRAM clock gates hung on it (`flow/pre_cts_low_power.tcl`, `flow/post_cts_low_power.tcl`) and the gate check, route, the closing ECO, then `signoff run signoff/vendace_mrl_1ghz_low_power.toml --record` beside the views (`build/views_low_power`), own checks, gate check, frame and abstract comparison and the ECO's dont-use check. Stage ends go to `build/low_power/logs/stages.txt`, and `scripts/stage_times.py` sets them against their budgets |
+| `make low-power-synth`, `-place`, `-cts`, `-route`, `-final`, `-eco` | Release 2.1's stages, each rerun when the content of its inputs changes |
+| `make ci-low-power` | Release 2.1's lock, design, bench, coverage and mutants (`make low-power-function`), its SDC check and `signoff run --early` on its netlist, and the stage budget check seen to fail on an over-budget log |
+| `make low-power-gate-check [GATE_CHECK_ODB=...]`, `low-power-gate-check-test` | Fails unless each of the 19 SRAM clock pins is driven through buffers by a gate of its own, clocked from core_clk, with an enable from the logic and its test enable from scan_en; the test runs it on release 2.0's clock-tree database, where it must fail |
+| `make low-power-assertion-test` | Builds the bench on two edited copies of the gated RTL (a write gate held shut, the ROB head's ready register blind to writes) and requires each assertion to fire |
+| `make gate-lockstep` | Runs all twelve bench runs with every ROB register file beside an ungated twin, as designed, with the read gates held open, with ren_in held high, and with the read gates held shut (which must disagree) |
+| `make low-power-activity` | Each SRAM clock pin's enabled fraction on the workload and its clock-pin power after gating |
+| `make macro-pin-timing` | Hold at every SRAM's inputs with both clock arrivals, and the setup and hold of each SRAM clock gate's enable, at SS and FF |
 | `make signoff` | Rebuilds release 1.1 to GDS from a clean checkout and runs release 1.2's ECO on it. Release 1.1's sign-off run (`signoff run signoff/vendace_mrl.toml -D variant=eco --record`), own checks and views run beside the ECO; release 1.2's sign-off run (`signoff run signoff/vendace_mrl_counter_clear.toml --record`), own checks, `register-equiv` and views follow it. The patched synthesis and release 1.2's function checks run beside the base flow. Stage times go to `build/logs/stages.txt`, and the target fails if anything failed |
 
-CI aims at 20 minutes. On a clean checkout of commit a34ba75 with an empty
-HOME, with the grade's checks added (`make ci-grade`), it passed in 11.3
-minutes (680 s) on eight cores beside run 12's detailed route; later commits
-change only documents, records and generated pictures and tables. The function checks of both
-releases and the flow through global placement run side by side. CI places
-without the timing- and routability-driven passes.
+CI aims at 20 minutes. On a clean checkout of commit 9df48b8 with an empty
+HOME, with release 2.1's checks added (`make ci-low-power`), it passed in
+17.9 minutes (1,074 s) on four cores (NUM_CORES=4), beside run 15's
+placement and clock tree. On commit a34ba75, without release
+2.1's checks, it passed in 11.3 minutes (680 s) on eight cores beside run 12's
+detailed route. The two runs shared the machine differently, so the added
+time is not measured apart; release 2.1's function checks alone (lock,
+design, bench, coverage and mutants at six jobs) took 7.5 minutes beside a
+clock-tree run of eight threads. Later commits change only documents, records and
+generated pictures and tables. The function checks of every release and the
+flow through global placement run side by side. CI places without the
+timing- and routability-driven passes.
 
 The project needs these installed tools: the `signoff` command, which is the
 project's sign-off and the only judge of it (only SIGNOFF PASS is signed off),
