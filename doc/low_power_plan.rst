@@ -219,8 +219,8 @@ scripts/stage_times.py sets the logged ends against them.
 Stage                                               Minutes
 ==================================================  =======
 gated copy, SDC, synthesis                          8
-floorplan                                           15
-placement                                           8
+floorplan                                           8
+placement                                           15
 clock tree, gates, repair and gate check            12
 global and detailed route                           60
 final report and GDS                                8
@@ -230,4 +230,8 @@ sign-off run, beside views and own checks           25
 
 The gated copy's synthesis takes about 6 minutes, against 2.2 for release
 2.0's, almost all of it in ABC's delay mapping (245 s), so its budget is 8.
-The total is 166 minutes, against the limit of 180.
+Floorplan and placement share run 14's 20 minutes as 8 and 15: the floorplan
+stage ends before the first global placement, which the placement stage
+holds (run 15 logged 4.3 minutes for the floorplan and 22.7 for the
+placement, with CI beside it). The total is 166 minutes, against the limit
+of 180.

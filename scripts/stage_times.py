@@ -18,8 +18,8 @@ TOTAL_LIMIT = 180.0
 # Stage, the stage whose end starts it, budget in minutes
 BUDGETS = [
     ("synthesis",                  "make low-power started",   8),
-    ("floorplan",                  "synthesis",                15),
-    ("placement",                  "floorplan",                8),
+    ("floorplan",                  "synthesis",                8),
+    ("placement",                  "floorplan",                15),
     ("clock tree",                 "placement",                12),
     ("route",                      "clock tree",               60),
     ("final report and GDS",       "route",                    8),
