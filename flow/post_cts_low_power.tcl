@@ -60,6 +60,43 @@ if {[llength $leaves] == 0} {
 # a BUFx4, because an ICGx1 alone gives the 25 fF pin about 156 ps of slew.
 # The gate first taps the net that feeds the last three buffers before the
 # nearest leaf's flops, since the gate and the BUFx4 stand for those three.
+#
+# A gate does not load the tree's own net. Each tapped net gets a tap buffer:
+# a copy of the tree buffer that drives it, beside that buffer and fed from
+# the same net, which drives only the gates. The registers below the net then
+# keep the load that the tree builder balanced; with the gates on the tree's
+# own net, the wire out to eight gates made the branch above the DFI
+# interface's registers 38 ps later than the rest (run 16's clock tree).
+set ::tap_nets {}
+set ::tap_count 0
+proc tap_net {net} {
+    if {[dict exists $::tap_nets [$net getName]]} {
+        return [dict get $::tap_nets [$net getName]]
+    }
+    set block [ord::get_db_block]
+    set tree_buffer ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set tree_buffer [$iterm getInst] }
+    }
+    if {$tree_buffer eq ""} {
+        # The port's own net has no buffer to copy.
+        dict set ::tap_nets [$net getName] $net
+        return $net
+    }
+    set name   "sram_clock_tap_$::tap_count"
+    set tap    [odb::dbInst_create $block [$tree_buffer getMaster] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$tap findITerm A] connect [[$tree_buffer findITerm A] getNet]
+    [$tap findITerm Y] connect $output
+    lassign [$tree_buffer getLocation] x y
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+    incr ::tap_count
+    dict set ::tap_nets [$net getName] $output
+    return $output
+}
+
 set pairs {}
 set count 0
 foreach entry $::sram_clock_gates {
@@ -85,7 +122,7 @@ foreach entry $::sram_clock_gates {
     [$driver findITerm A] connect $gated
     [$driver findITerm Y] connect $output
     $iterm connect $output
-    [$gate findITerm CLK] connect [lindex $best $level]
+    [$gate findITerm CLK] connect [tap_net [lindex $best $level]]
 
     set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
     $driver setLocation [expr {$pin_x + $side * 2 * $dbu}] $pin_y
@@ -144,10 +181,29 @@ foreach pair $pairs {
     if {$best_level != $level} {
         set clock_pin [$gate findITerm CLK]
         $clock_pin disconnect
-        $clock_pin connect [lindex $chain $best_level]
+        $clock_pin connect [tap_net [lindex $chain $best_level]]
         incr moved
     }
 }
+
+# A tap buffer left without a gate by the moves is removed.
+set taps 0
+dict for {name output} $::tap_nets {
+    if {[$output getName] eq $name} continue
+    set loads 0
+    set tap ""
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { incr loads } else { set tap [$iterm getInst] }
+    }
+    if {$loads == 0} {
+        odb::dbInst_destroy $tap
+        odb::dbNet_destroy $output
+    } else {
+        incr taps
+    }
+}
+global_connect
+detailed_placement
 estimate_parasitics -placement
 set target [mean_register_arrival]
 set astray 0
@@ -158,7 +214,7 @@ foreach pair $pairs {
         [$inst getName] $pin_name $error [expr {$target - [pin_arrival $gate CLK]}]]
     if {abs($error) > 40.0} { incr astray }
 }
-utl::info FLW 997 "$moved of $count gates moved by the tap rule; registers' mean arrival [format %.1f $target] ps."
+utl::info FLW 997 "$moved of $count gates moved by the tap rule, on $taps tap buffers; registers' mean arrival [format %.1f $target] ps."
 
 # Half the skew limit: a pin further off means a tap on the wrong branch.
 if {$astray} {
