@@ -9,6 +9,31 @@ set dbu   [$block getDbUnitsPerMicron]
 # reference pin at the registers' mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+
+# Two-flop synchronizers: the specification wants at least 70% of the period
+# from the first stage to the second, which the SDC's setup check does not
+# ask for. In run 17 slice 0's write pointer synchronizer kept 695.2 ps
+# against 700, its two stages apart behind an INVx1 with 145 ps of slew, since
+# the repairs saw 695 ps of positive slack. The flow alone bounds each
+# first-to-second data path at 150 ps, so that the repairs size it; sign-off
+# reads the SDC without this bound, and it relaxes nothing.
+set synchronizers 0
+set prefixes {}
+foreach cell [get_cells -quiet *.stage1*] {
+    if {[regexp {^(.*)\.stage1\[} [get_full_name $cell] -> prefix]} {
+        if {$prefix ni $prefixes} { lappend prefixes $prefix }
+    }
+}
+foreach prefix $prefixes {
+    set second [get_cells -quiet $prefix.q*]
+    if {[llength $second] == 0} continue
+    set_max_delay -ignore_clock_latency 150 -from [get_cells $prefix.stage1*] -to $second
+    incr synchronizers
+}
+if {$synchronizers == 0} {
+    utl::error FLW 987 "No two-flop synchronizer found to bound."
+}
+utl::info FLW 986 "$synchronizers synchronizers bounded at 150 ps from the first stage to the second."
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
