@@ -173,6 +173,40 @@ every ICG from the repairs and an ICGx1 cannot drive the 25 fF pin within the
 the skew limit, from the registers' mean. The own clock report counts the
 SRAM pins in skew and slew as before.
 
+A gate does not load the tree's own net. Each net that the tap rule picks
+gets a tap buffer, a copy of the tree buffer that drives the net, placed on
+it and fed from the same net, and the gates hang on the tap buffer's output.
+In run 16 the gates hung on the tree's nets themselves: the eight gates of
+lanes 0 and 1, up to 25 um from the level-3 buffer that fed them, made the
+branch below it, which clocks the DFI interface's registers on the east edge,
+38 ps later than the rest (26 ps more wire and 12 ps more in the next
+buffer). On the same placement the tap buffers took core_clk's skew at the
+clock tree, with parasitics estimated from placement, from 137.9 to 112.2 ps
+and its insertion from 401.5 to 371.5 ps (SS with OCV; release 2.0's clock
+tree: 120.6 and 378.5 ps, and 66.3 and 303.5 ps once routed).
+
+Run 17 routed with the tap buffers and missed two own checks by a few
+picoseconds (its record, section 5), and the hook gained two steps for run
+19:
+
+- Buffers above the leaves. The tree builder leaves some buffers that drive
+  only leaf buffers at their parent's place, up to 70 um from their loads,
+  often across an SRAM. In run 17 one of them, 28 um west of its seven
+  leaves across the reorder buffer's macros, drove a routed net of 105 um
+  whose 39 ps made its 140 registers the latest of the tree, and core_clk's
+  skew read 80.1 ps with OCV. Each such buffer more than 20 um from its
+  loads' centre now moves there before the gates are hung (FLW-0985), so
+  that the long wire feeds one buffer pin instead of seven. The placement
+  estimate sees no detour, so the gain shows only once routed.
+- Synchronizer bound. The specification wants 70% of the period from a
+  synchronizer's first stage to its second (700 ps at 1.0 GHz), which the
+  SDC's setup check does not ask for. In run 17 slice 0's write pointer
+  synchronizer kept 695.2 ps, its stages apart behind an INVx1. The hook
+  bounds each first-to-second data path at 150 ps with set_max_delay
+  -ignore_clock_latency (FLW-0986), in the flow's constraints alone, so that
+  the repairs after the tree and at global route size it. The bound
+  tightens and relaxes nothing, and sign-off reads the SDC without it.
+
 Hold at the macros' input pins is read at FF after the tree and after the
 ECO, with the macro clock pins against the registers that feed them. A macro
 pin later than the mean by the tap error loses that much hold, which the
