@@ -27,6 +27,10 @@ Run                    Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Over
 12 clean make signoff  sign-off OPEN, ECO  +24.1     0           +5.3       0         0      16,520
 13 clean make grade    stopped, route      +40.6     0           n/a        0         n/a    n/a
 14 release make grade  sign-off PASS, ECO  +16.2     0           +5.5       0         0      16,330
+15 make low-power      stopped, route      +42.9     0           +9.8       0         n/a    n/a
+16 make low-power      stopped, route      +40.2     0           n/a        0         n/a    16,441
+17 make low-power      sign-off OPEN, ECO  +47.0     0           +5.1       0         0      16,347
+18 make low-power      stopped, place      n/a       n/a         n/a        n/a       n/a    n/a
 =====================  ==================  ========  ==========  =========  ========  =====  ==========
 
 Run 01 timed ideal clocks. Run 02 was stopped during hold repair, with its
@@ -70,8 +74,23 @@ an empty build folder, alone on the machine, which gave SIGNOFF PASS on
 comparisons and the views passing. Runs 11 and 14 are listed with sign-off's
 figures on the 1ghz_eco variant.
 
+Runs 15 to 17 are release 2.1, the grade with its SRAM clocks gated, each
+one ``make low-power`` from a fresh clone with an empty build folder. Run 15
+(commit 284d5e6) was ended in its detailed route when the machine was shut
+down, and is listed with the slack after the clock tree's repairs and the
+overflow of its global route. Run 16 (commit 33e75de) was stopped in its
+detailed route once its clock tree had shown a branch made late by the SRAM
+clock gates, and the tap buffers that cure it had been tried on its
+placement; it is listed with the flow's figures at global route. Run 17 (commit ade9b14) is the
+first to reach sign-off: SIGNOFF OPEN with only the mutant draw open on its
+'tool:' row, and the target failed on two own checks, core_clk's skew (80.1
+ps against 80) and one synchronizer's first-to-second slack (695.2 ps against
+700); it is listed with sign-off's figures on the low_power_eco variant. Run
+18 (commit 4d53b71) was stopped in its placement, once its synthesis had run
+over its budget beside run 17's sign-off run. 
+
 ``runs/signoff.csv`` holds the figures of record, written by
 ``signoff run --record``: release 1.1's rows under ``vendace_mrl`` and release
 1.2's under ``vendace_mrl_counter_clear`` from run 09 (run 12 wrote them again,
-equal row for row), and release 2.0's under ``vendace_mrl_1ghz`` from run
-14.
+equal row for row), release 2.0's under ``vendace_mrl_1ghz`` from run
+14, and release 2.1's under ``vendace_mrl_1ghz_low_power`` from run 17.

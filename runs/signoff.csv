@@ -15,22 +15,6 @@ vendace_mrl,setup_slack_ns,0.024133
 vendace_mrl,synth_cells,63555
 vendace_mrl,timed_endpoints,55174
 vendace_mrl,wire_length_um,514972
-vendace_mrl_counter_clear,bench_cycles_per_completion,3.59
-vendace_mrl_counter_clear,bench_ingress_latency_cycles,12
-vendace_mrl_counter_clear,bench_read_to_response_cycles,5
-vendace_mrl_counter_clear,cell_area_um2,10308.4
-vendace_mrl_counter_clear,core_area_um2,31522
-vendace_mrl_counter_clear,die_area_um2,33592.3
-vendace_mrl_counter_clear,excepted_endpoints,2796
-vendace_mrl_counter_clear,exceptions,36
-vendace_mrl_counter_clear,hold_slack_ns,0.005347
-vendace_mrl_counter_clear,max_delays_ns,1.5
-vendace_mrl_counter_clear,period_ns,1.111
-vendace_mrl_counter_clear,power_mw,115.127
-vendace_mrl_counter_clear,setup_slack_ns,0.024133
-vendace_mrl_counter_clear,synth_cells,62415
-vendace_mrl_counter_clear,timed_endpoints,55174
-vendace_mrl_counter_clear,wire_length_um,516476
 vendace_mrl_1ghz,bench_cycles_per_completion,3.59
 vendace_mrl_1ghz,bench_ingress_latency_cycles,12
 vendace_mrl_1ghz,bench_read_to_response_cycles,5
@@ -47,3 +31,35 @@ vendace_mrl_1ghz,setup_slack_ns,0.016222
 vendace_mrl_1ghz,synth_cells,62415
 vendace_mrl_1ghz,timed_endpoints,55174
 vendace_mrl_1ghz,wire_length_um,534506
+vendace_mrl_1ghz_low_power,bench_cycles_per_completion,3.59
+vendace_mrl_1ghz_low_power,bench_ingress_latency_cycles,12
+vendace_mrl_1ghz_low_power,bench_read_to_response_cycles,5
+vendace_mrl_1ghz_low_power,cell_area_um2,10285.3
+vendace_mrl_1ghz_low_power,core_area_um2,31522
+vendace_mrl_1ghz_low_power,die_area_um2,33592.3
+vendace_mrl_1ghz_low_power,excepted_endpoints,2796
+vendace_mrl_1ghz_low_power,exceptions,36
+vendace_mrl_1ghz_low_power,hold_slack_ns,0.005074
+vendace_mrl_1ghz_low_power,max_delays_ns,1.5
+vendace_mrl_1ghz_low_power,period_ns,1
+vendace_mrl_1ghz_low_power,power_mw,88.2337
+vendace_mrl_1ghz_low_power,setup_slack_ns,0.046987
+vendace_mrl_1ghz_low_power,synth_cells,63574
+vendace_mrl_1ghz_low_power,timed_endpoints,55172
+vendace_mrl_1ghz_low_power,wire_length_um,523427
+vendace_mrl_counter_clear,bench_cycles_per_completion,3.59
+vendace_mrl_counter_clear,bench_ingress_latency_cycles,12
+vendace_mrl_counter_clear,bench_read_to_response_cycles,5
+vendace_mrl_counter_clear,cell_area_um2,10308.4
+vendace_mrl_counter_clear,core_area_um2,31522
+vendace_mrl_counter_clear,die_area_um2,33592.3
+vendace_mrl_counter_clear,excepted_endpoints,2796
+vendace_mrl_counter_clear,exceptions,36
+vendace_mrl_counter_clear,hold_slack_ns,0.005347
+vendace_mrl_counter_clear,max_delays_ns,1.5
+vendace_mrl_counter_clear,period_ns,1.111
+vendace_mrl_counter_clear,power_mw,115.127
+vendace_mrl_counter_clear,setup_slack_ns,0.024133
+vendace_mrl_counter_clear,synth_cells,62415
+vendace_mrl_counter_clear,timed_endpoints,55174
+vendace_mrl_counter_clear,wire_length_um,516476

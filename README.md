@@ -11,24 +11,72 @@ reached over an 8-bit daisy-chained ring at 250 MHz. The block is one flat
 level, `vendace_mrl`, in ASAP7 with 11 SRAM macros, built with
 OpenROAD-flow-scripts.
 
-[![Layout of vendace_mrl, release 2.0](doc/layout_small.png)](doc/layout_2_0.png)
+[![Layout of vendace_mrl, release 2.1](doc/layout_small.png)](doc/layout_2_1.png)
 
-The picture shows release 2.0, the 1.0 GHz grade: the final database of run 14 (commit a34ba75, 1ghz_eco variant), drawn by `scripts/layout_picture.py` at 600 pixels. Full-size pictures: [release 2.0](doc/layout_2_0.png) (run 14), [release 1.2](doc/layout.png) (run 09, with the ECO's cells marked) and [release 1.1](doc/layout_1_1.png) (run 09). Each unit's registers have their own colour (only registers keep their unit's name in the flat netlist, so other cells are grey), and the macros are outlined and labelled. The four receive slices lie along the west edge with deskew (yellow) beside them and frame check (red) to their east, around the light grey oval of frame check's CRC-32 engine (`u_frame_check.u_crc`, about 3,400 XOR2 and XNOR2 cells and no register). The write buffer's two macros stand at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, with the DFI interface (green) along the east edge. In the grade, the 304 bank-state registers of `u_scheduler.g_bank` (dark red) form one block west of the scheduler's cluster (blue), where the placement anchored them, instead of a band along the west edge.
+The picture shows release 2.1, the grade with its SRAM clocks gated: the final database of run 17 (commit ade9b14, low_power_eco variant), drawn by `scripts/layout_picture.py` at 600 pixels with the 19 SRAM clock gates marked as circles beside their macros' clock pins (`make picture PICTURE_GATES=1`). Full-size pictures: [release 2.1](doc/layout_2_1.png) (run 17), [release 2.0](doc/layout_2_0.png) (run 14), [release 1.2](doc/layout.png) (run 09, with the ECO's cells marked) and [release 1.1](doc/layout_1_1.png) (run 09). Each unit's registers have their own colour (only registers keep their unit's name in the flat netlist, so other cells are grey), and the macros are outlined and labelled. The four receive slices lie along the west edge with deskew (yellow) beside them and frame check (red) to their east, around the light grey oval of frame check's CRC-32 engine (`u_frame_check.u_crc`, about 3,400 XOR2 and XNOR2 cells and no register). The write buffer's two macros stand at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, with the DFI interface (green) along the east edge. In the grade, the 304 bank-state registers of `u_scheduler.g_bank` (dark red) form one block west of the scheduler's cluster (blue), where the placement anchored them, instead of a band along the west edge.
 
-**Status.** Three releases are built from this repository, and two commands rebuild them from a clean checkout:
+**Status.** Four releases are built from this repository, and three commands rebuild them from a clean checkout:
 
 | Release | What it is | Rebuilt by | Configuration | Verdict |
 |---|---|---|---|---|
 | 1.1 | the 0.9 GHz block | `make signoff` | `signoff/vendace_mrl.toml`, eco variant | **SIGNOFF PASS** (runs 09 and 12) |
 | 1.2 | release 1.1 with the counter clear, an ECO on its routed database | `make signoff` | `signoff/vendace_mrl_counter_clear.toml` | **SIGNOFF OPEN**: `equiv` open on a 'tool:' row (runs 09 and 12) |
 | 2.0 | release 1.2's function at 1.0 GHz, implemented again from synthesis in release 1.1's outline and pins | `make grade` | `signoff/vendace_mrl_1ghz.toml` | **SIGNOFF PASS** (run 14) |
+| 2.1 | release 2.0 with each SRAM clock pin behind a clock gate that its macro's own enables open, a drop-in for releases 1.1 and 2.0 | `make low-power` | `signoff/vendace_mrl_1ghz_low_power.toml` | **SIGNOFF OPEN** (run 17) |
 
 What is open:
 
 - Release 1.2 is not signed off. Its one open item, listed in `tb/pending` with a reason that starts with 'tool:', is a limit of the sign-off command's equivalence check: `equiv` leaves the 32 next states of the CRC state register `u_frame_check.crc_state` undecided between the patched synthesis and the ECO's netlist. The resynthesis maps the CRC's XOR network differently from release 1.1's, and the check's SAT sweep does not decide two unlike XOR trees of 544 inputs. It proves the other 12,842 registers. The project's own `make register-equiv` stands in for the 32: it builds both netlists' cones of those registers back to registers and ports, and proves them equal by BDD (ABC's `collapse`) in about 10 seconds. It failed, as it must, on a copy of the netlist with one XOR2 of the CRC swapped for an XNOR2. Run 12 tried the row again with the sign-off command installed now, and `equiv` left the same 32 next states undecided, so the row stays.
+- Release 2.1 is not signed off. Its sign-off run gives SIGNOFF OPEN with one open item, the mutant draw, on a 'tool:' row in `tb/pending`: 25 of 30 mutants caught against 26 (the control draw 20 of 20). Two survivors, a read gate's test enable stuck at 1 and a register file's read enable stuck at 1, change only the clock pin of a register file at edges where its read enable is low, so no output changes, but the check's analysis counts the gated clock pin as a change and its equivalence proof stops at its time limit. `make gate-lockstep` stands in: all twelve bench runs with each edit on every reorder-buffer register file beside an ungated twin read equal data, and the same check fails with the read gates held shut. The other three survivors are release 2.0's equivalent mutants (Vendace-MRL Design Review, section 4). The sign-off command installed now (1.6d) was tried on the row again and left the same five survivors. The bench is locked, so no test was added: the five are listed misses.
+- Release 2.1's run 17 missed two own checks: core_clk skew 80.1 ps with OCV against 80 (82.2 ps with the SRAM clock pins) and slice 0's write-pointer synchronizer 695.2 ps against 700 (`runs/17_low_power_clean.rst`, section 5).
 - Release 2.0 has no open item. Its equivalence check against its own synthesis proves all 12,874 registers, so it needs no tool row. The weaknesses that are known and not mended are listed in its run record (`runs/14_grade_release.rst`, section 7).
 
+Which command rebuilds which release: `make signoff` rebuilds releases 1.1 and 1.2, `make grade` release 2.0 and `make low-power` release 2.1, each from a clean checkout. Releases 1.1, 1.2 and 2.0 need no rebuild for release 2.1: `scripts/release_inputs.sh` computes the content hash on which each of their 16 flow and ECO stages is rebuilt, and gives the same 16 hashes at commit 45ea35b (release 2.0) and at commit 67f245b, so their databases, verdicts and figures of record stand as runs 09, 12 and 14 left them. Release 2.1's files are read only by its own targets.
+
 Release 1.1 stays as it was signed off in run 08, and release 1.2 as it was made in run 09: `make signoff` rebuilds both from the unchanged RTL, bench, model and flow. Run 12 (`runs/12_release_rebuild.rst`) ran it from a fresh clone of commit 638d3eb, which holds the grade's changes to the shared flow (each behind a setting that only the grade's targets give): both verdicts came out again, and the 32 figures of record of the two releases equal run 09's row for row. Release 1.0 was run 06's database, which was not signed off.
+
+## Release 2.1: SRAM clocks gated
+
+Release 2.1 is release 2.0, the 1.0 GHz grade, with every SRAM clock pin behind a clock gate that its macro's own enables open, to bring the power on the random-read workload under 95 mW. Its function, clocks, outline, pins (power pins too) and pin order are release 2.0's, so it drops into the place of release 1.1 or 2.0. Its limits (`signoff/vendace_mrl_1ghz_low_power.limits.toml`) are the grade's with a `power_mw` goal of at most 95 mW, taken at TT over the whole workload run. The plan is `doc/low_power_plan.rst` (Vendace-MRL Release 2.1 Implementation Plan), the gates are specified in the Vendace-MRL Specification, section 8.4, and the integration notes give what changes for the chip (Vendace-MRL Integration Notes, section 10).
+
+How it is built:
+
+- **RTL.** `patches/low_power.patch` goes on top of release 1.2's patched copy, in `build/low_power/source`; `rtl/` and the counter clear patch are untouched, so releases 1.1, 1.2 and 2.0 keep their inputs. Each SRAM wrapper gates each clock pin through the project's clock-gate wrapper and takes the gate's enable as a port (19 gates: the read and write clocks of the eight reorder-buffer register files, the request table and the two write-buffer macros). Each wrapper asserts at every rising edge that a macro enable implies its gate enable. The reorder buffer's read enables come from head ready bits registered a cycle early, since the 128-to-1 select of ready bits left too little of the cycle for the gate's enable; read data still reaches the response in 5 cycles. The receive slices hold their write pointers in Gray code alone, so each synchronizer samples `write_gray` and no merged register needs a crossing entry. Each gate's test enable is `scan_en`: 0 in `func`, 1 in `shift`, so the macros are clocked every shift cycle as in release 2.0 (Vendace-MRL Specification, section 8.4).
+- **Clock hooks.** `flow/pre_cts_low_power.tcl` and `flow/post_cts_low_power.tcl`, read only by the low_power variant, place each gate beside its macro with a BUFx4 after it, hang the gate on the core tree, through a tap buffer of its own so that the registers' branch keeps its load, where the pin's arrival comes nearest the registers' mean, and stop the run if a pin lies more than 40 ps from it (FLW-0998). Before the gates are hung, the hook moves each tree buffer that drives only leaf buffers and lies more than 20 um from their centre to that centre (FLW-0985), and it bounds each two-flop synchronizer's first-to-second data path at 150 ps in the flow's constraints alone (FLW-0986), so that the repairs size it; sign-off's SDC is unchanged (plan, section 6). Run 17 was made before these two steps, and run 19 with them. `scripts/sram_gate_check.tcl` fails unless each of the 19 pins is driven through buffers by a gate of its own, clocked from core_clk, with an enable from the logic and its test enable from `scan_en`; it fails on release 2.0's database on all 19 pins.
+- **Grid.** Release 2.0's grid, the M7 pair included: the drop estimate without the pair was within the limit, but keeping it leaves the floorplan stage equal to release 2.0's (plan, section 8).
+- **VT.** As release 2.0: no VT swap for leakage, which could gain at most 1.5 mW.
+
+Run 17 (`runs/17_low_power_clean.rst`) is one `make low-power` in a fresh clone of commit ade9b14 with an empty build folder. It ended after 2 h 1 min with every stage within its budget and SIGNOFF OPEN, the mutant draw alone open on its 'tool:' row, and the target failed on two own checks by a few picoseconds: core_clk's skew and one synchronizer's first-to-second slack (section 5 of its record gives their causes). Runs 15 and 16 led to it: run 15 was ended by a machine shutdown in its detailed route, and run 16 was stopped once its clock tree showed a branch made late by the gates, which the tap buffers cure.
+
+The table gives each target of release 2.1 with the figure measured in run 17 (commit ade9b14, `signoff/vendace_mrl_1ghz_low_power.toml` and the own checks on the low_power_eco database), beside release 2.0's from run 14. Timing figures are at SS with 5% OCV unless stated. Figures that rest on the SRAMs' typical-only views are estimates.
+
+| Target | Specification | Measured, run 17, release 2.1 | Release 2.0, run 14 | Check |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: mutants alone, on its 'tool:' row | SIGNOFF PASS | `signoff run` |
+| Power | at most 95 mW at TT on the workload | 88.2 mW: macros 59.4, sequential 13.2, clock 9.0, combinational 6.7 (estimate) | 127.3 mW | `signoff` power |
+| SRAM clock gates | each of the 19 macro clock pins behind a gate of its own, test enable from `scan_en` | 19 of 19; clock-pin activity 0.254 (reorder buffer), 0.508 (request table), 0 (write buffer) | none | `make low-power-gate-check`; sign-off's power report |
+| Drop-in frame | outline, ports, pins (power pins too) and pin order of release 1.1 | `[frozen]`: 0 changes; abstract and database equal to release 1.1's | the same | `signoff` frozen; `make lef-compare`, `make frame-compare` |
+| Setup, both modes | slack at least 0 | func +47.0 ps, shift +315.3 ps at SS; +131.3 at TT, +118.9 at FF | +16.2 ps at SS | `signoff` slack |
+| Hold, both modes | slack at least 0, 10 ps uncertainty | +5.1 ps at FF, +14.3 at TT, +20.9 at SS | +5.5 ps at FF | `signoff` slack |
+| Gate enables | setup and hold met in both modes | setup at least 170.5 ps at SS, hold at least 145.4 ps at FF | n/a | `signoff` slack; `make macro-pin-timing` |
+| Hold at the SRAM inputs | at least 0 at FF | at least +5.1 ps | +5.5 ps | same |
+| core_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 317.4 ps and 80.1 ps (FAIL by 0.1 ps) | 303.5 and 66.3 ps | `scripts/clock_report.tcl` |
+| core_clk skew with the SRAM clock pins | at most 80 ps | 82.2 (FAIL) ps | 66.3 ps | same |
+| rx_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 179.5 to 183.4 ps, skew 40.3 to 44.3 ps | 179.0 to 197.9 ps, skew 41.4 to 56.8 ps | same |
+| SRAM clock pins | slew at most 60 ps (TT) | 42.4 to 45.3 ps | 42.4 to 44.9 ps | same |
+| Gray pointer bits | each under 500 ps, spread within 100 ps | worst 145.0 ps, spread at most 62.3 ps; each synchronizer samples `write_gray` | worst 132.8, spread 59.1 | `scripts/crossing_report.tcl`, `doc/crossings_low_power.rst` |
+| Synchronizer first-to-second slack | at least 70% of the capturing period | slice 0's write pointer 695.2 ps against 700 (FAIL); the rest at least 776.3 (core), 1,087.8 (rx), 3,765.8 (ring) | 764.2 ps (core) | same |
+| SLVT share | at most 28% of cells | 4.93% (3,421 of 69,413 cells) | 6.75% | `scripts/vt_share.tcl` |
+| Utilization | 52% within 2 points | 52.33% | 52.28% | `scripts/utilization.tcl` |
+| Routing, DRC, LVS | M1 to M7; no error beyond a stock block's | 0 violations; `drc` and `lvs` pass | the same | `signoff` routing, drc, lvs |
+| Static IR drop | 2% per rail | 0.94% on VDD, 1.09% on VSS (estimate) | 1.54% and 1.73% | `signoff` ir |
+| Electrical | slew, capacitance and fanout limits | no violator in either mode at any corner | the same | `signoff` electrical |
+| Function | locked bench on RTL and both netlists; coverage 90%; mutants 26 of 30 and 14 of 20 | all twelve runs pass on RTL and both netlists with every wrapper assertion held; 99.0% lines, 97.9% branches; mutants 25 of 30 (open on a 'tool:' row) and 20 of 20 | 26 of 30 | `signoff` bench, gatesim, coverage, mutants |
+| Throughput, read latency | one completion per 4.0 cycles; read data to response at most 6 cycles | 3.59 cycles; 5 cycles | the same | bench |
+| Equivalence | final netlist equal to release 2.1's synthesis, and matching its RTL | `equiv`: 12,883 of 12,883 registers and 578 of 578 outputs proved; `rtl` passes | 12,874 registers | `signoff` equiv, rtl |
+| Run time | `make low-power` within 3 hours, each stage within its budget | 2 h 1 min (121.3 minutes); every stage within its budget | 1 h 54 min | `build/low_power/logs/stage_times.txt` |
+
+Release 2.1's hand-off views are in `build/views_low_power`, each read back; `doc/port_table_low_power.rst` and `doc/crossings_low_power.rst` give its port slacks, model arcs and crossings from run 17.
 
 ## Release 2.0: the 1.0 GHz grade
 
@@ -159,10 +207,12 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make macro-pin-timing` | Hold at every SRAM's inputs with both clock arrivals, and the setup and hold of each SRAM clock gate's enable, at SS and FF |
 | `make signoff` | Rebuilds release 1.1 to GDS from a clean checkout and runs release 1.2's ECO on it. Release 1.1's sign-off run (`signoff run signoff/vendace_mrl.toml -D variant=eco --record`), own checks and views run beside the ECO; release 1.2's sign-off run (`signoff run signoff/vendace_mrl_counter_clear.toml --record`), own checks, `register-equiv` and views follow it. The patched synthesis and release 1.2's function checks run beside the base flow. Stage times go to `build/logs/stages.txt`, and the target fails if anything failed |
 
-CI aims at 20 minutes. On a clean checkout of commit 9df48b8 with an empty
-HOME, with release 2.1's checks added (`make ci-low-power`), it passed in
-17.9 minutes (1,074 s) on four cores (NUM_CORES=4), beside run 15's
-placement and clock tree. On commit a34ba75, without release
+CI aims at 20 minutes. On a clean checkout of commit 67f245b with an empty
+HOME, with release 2.1's checks (`make ci-low-power`), it passed in 13.0
+minutes (781 s) on four cores (NUM_CORES=4), beside run 19's floorplan and
+placement. On commit 9df48b8 it had passed in 17.9 minutes (1,074 s) on four
+cores beside run 15's placement and clock tree, on a slower machine of the
+same kind. On commit a34ba75, without release
 2.1's checks, it passed in 11.3 minutes (680 s) on eight cores beside run 12's
 detailed route. The two runs shared the machine differently, so the added
 time is not measured apart; release 2.1's function checks alone (lock,
@@ -215,5 +265,7 @@ drop 1.68% on VDD and 1.80% on VSS.
 | `doc/models.rst` | The Murphi models, what they cover and found |
 | `doc/port_table_1ghz.rst`, `doc/crossings_1ghz.rst` | Release 2.0's per-port table and crossing table from run 14, generated by `make port-table` and `make crossing-table` |
 | `doc/grade_plan.rst` | Release 2.0's implementation plan: constraints, floorplan change, VT, grid and IR budget, closure and stage budgets |
+| `doc/low_power_plan.rst` | Release 2.1's implementation plan: where the power goes, gates and enables, test enable, tap rule and enable budget, clock tree and hold, crossing sources, grid and IR, stage budgets |
+| `doc/port_table_low_power.rst`, `doc/crossings_low_power.rst` | Release 2.1's per-port table and crossing table from its release run, generated by `make port-table` and `make crossing-table` |
 | `frame/release_1_1/` | Release 1.1's pin frame (DEF) and abstract (LEF), generated by `make release-1-1-frame` from run 09's database |
 | `runs/index.rst` | The table of flow runs and a record of each that decided something |
