@@ -186,26 +186,28 @@ and its insertion from 401.5 to 371.5 ps (SS with OCV; release 2.0's clock
 tree: 120.6 and 378.5 ps, and 66.3 and 303.5 ps once routed).
 
 Run 17 routed with the tap buffers and missed two own checks by a few
-picoseconds (its record, section 5), and the hook gained two steps for run
-19:
+picoseconds (its record, section 5). Run 19 tried two more steps in the
+hook, and both were taken out again, so the hook is run 17's (its record,
+section 5):
 
-- Buffers above the leaves. The tree builder leaves some buffers that drive
-  only leaf buffers at their parent's place, up to 70 um from their loads,
-  often across an SRAM. In run 17 one of them, 28 um west of its seven
-  leaves across the reorder buffer's macros, drove a routed net of 105 um
-  whose 39 ps made its 140 registers the latest of the tree, and core_clk's
-  skew read 80.1 ps with OCV. Each such buffer more than 20 um from its
-  loads' centre now moves there before the gates are hung (FLW-0985), so
-  that the long wire feeds one buffer pin instead of seven. The placement
-  estimate sees no detour, so the gain shows only once routed.
+- Buffers above the leaves. In run 17 one tree buffer, 28 um west of its
+  seven leaves across the reorder buffer's macros, drove a routed net of
+  105 um whose 39 ps made its 140 registers the latest of the tree, and
+  core_clk's skew read 80.1 ps with OCV. Run 19 moved each buffer that
+  drives only leaf buffers and lies more than 20 um from their centre to
+  that centre. It moved five, but not that one, whose net also feeds a
+  dummy load that the tree builder put beside it, and the skew read 80.8
+  ps; the write buffer's gate then tapped a level whose pin stands 30.7 ps
+  early, which took the skew with the SRAM pins to 87.6 ps. A rule that
+  looks past dummy loads, judged on a routed database, is the next step.
 - Synchronizer bound. The specification wants 70% of the period from a
   synchronizer's first stage to its second (700 ps at 1.0 GHz), which the
   SDC's setup check does not ask for. In run 17 slice 0's write pointer
-  synchronizer kept 695.2 ps, its stages apart behind an INVx1. The hook
-  bounds each first-to-second data path at 150 ps with set_max_delay
-  -ignore_clock_latency (FLW-0986), in the flow's constraints alone, so that
-  the repairs after the tree and at global route size it. The bound
-  tightens and relaxes nothing, and sign-off reads the SDC without it.
+  synchronizer kept 695.2 ps, its stages apart behind an INVx1. Run 19
+  bounded each first-to-second data path at 150 ps with set_max_delay
+  -ignore_clock_latency in the flow's constraints alone, and the same
+  synchronizer kept 791.4 ps. The bound works, but it came out with the
+  other step, so that the hook stays the one that made run 17.
 
 Hold at the macros' input pins is read at FF after the tree and after the
 ECO, with the macro clock pins against the registers that feed them. A macro

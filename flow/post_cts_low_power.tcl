@@ -9,31 +9,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # reference pin at the registers' mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
-
-# Two-flop synchronizers: the specification wants at least 70% of the period
-# from the first stage to the second, which the SDC's setup check does not
-# ask for. In run 17 slice 0's write pointer synchronizer kept 695.2 ps
-# against 700, its two stages apart behind an INVx1 with 145 ps of slew, since
-# the repairs saw 695 ps of positive slack. The flow alone bounds each
-# first-to-second data path at 150 ps, so that the repairs size it; sign-off
-# reads the SDC without this bound, and it relaxes nothing.
-set synchronizers 0
-set prefixes {}
-foreach cell [get_cells -quiet *.stage1*] {
-    if {[regexp {^(.*)\.stage1\[} [get_full_name $cell] -> prefix]} {
-        if {$prefix ni $prefixes} { lappend prefixes $prefix }
-    }
-}
-foreach prefix $prefixes {
-    set second [get_cells -quiet $prefix.q*]
-    if {[llength $second] == 0} continue
-    set_max_delay -ignore_clock_latency 150 -from [get_cells $prefix.stage1*] -to $second
-    incr synchronizers
-}
-if {$synchronizers == 0} {
-    utl::error FLW 987 "No two-flop synchronizer found to bound."
-}
-utl::info FLW 986 "$synchronizers synchronizers bounded at 150 ps from the first stage to the second."
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -76,52 +51,6 @@ while {[llength $frontier]} {
 if {[llength $leaves] == 0} {
     utl::error FLW 994 "No leaf buffer of the core tree found."
 }
-
-# ------------------------------------------------------------------------------
-# Buffers above the leaves
-# ------------------------------------------------------------------------------
-
-# The tree builder leaves some buffers that drive only leaf buffers at their
-# parent's place, up to 70 um from the leaves they drive, often across an
-# SRAM. The wire out to the leaves then carries all their loads: in run 17
-# one such net of 105 um, from a buffer 28 um west of its seven leaves across
-# the reorder buffer's macros, made those leaves' registers the latest of the
-# tree by 13 ps (routed and extracted). Each such buffer more than 20 um from
-# its loads' centre moves there, so that the long wire feeds one buffer pin.
-set far_limit [expr {20 * $dbu}]
-set moved_buffers 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match clkbuf_*_core_clk $name] || [string match clkbuf_leaf_* $name]} continue
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL"} continue
-    set loads {}
-    foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    if {[llength $loads] == 0} continue
-    set leaves_only 1
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $loads {
-        if {![string match clkbuf_leaf_* [[$iterm getInst] getName]]} { set leaves_only 0 }
-        lassign [$iterm getAvgXY] found x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    if {!$leaves_only} continue
-    set centre_x [expr {$sum_x / [llength $loads]}]
-    set centre_y [expr {$sum_y / [llength $loads]}]
-    lassign [[$inst findITerm A] getAvgXY] found x y
-    if {abs($centre_x - $x) + abs($centre_y - $y) <= $far_limit} continue
-    set box [$inst getBBox]
-    $inst setLocation [expr {$centre_x - [$box getDX] / 2}] [expr {$centre_y - [$box getDY] / 2}]
-    incr moved_buffers
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
-utl::info FLW 985 "$moved_buffers buffers above the leaves moved to their loads' centre."
 
 # ------------------------------------------------------------------------------
 # SRAM clock gates

@@ -42,7 +42,7 @@ Release 2.1 is release 2.0, the 1.0 GHz grade, with every SRAM clock pin behind 
 How it is built:
 
 - **RTL.** `patches/low_power.patch` goes on top of release 1.2's patched copy, in `build/low_power/source`; `rtl/` and the counter clear patch are untouched, so releases 1.1, 1.2 and 2.0 keep their inputs. Each SRAM wrapper gates each clock pin through the project's clock-gate wrapper and takes the gate's enable as a port (19 gates: the read and write clocks of the eight reorder-buffer register files, the request table and the two write-buffer macros). Each wrapper asserts at every rising edge that a macro enable implies its gate enable. The reorder buffer's read enables come from head ready bits registered a cycle early, since the 128-to-1 select of ready bits left too little of the cycle for the gate's enable; read data still reaches the response in 5 cycles. The receive slices hold their write pointers in Gray code alone, so each synchronizer samples `write_gray` and no merged register needs a crossing entry. Each gate's test enable is `scan_en`: 0 in `func`, 1 in `shift`, so the macros are clocked every shift cycle as in release 2.0 (Vendace-MRL Specification, section 8.4).
-- **Clock hooks.** `flow/pre_cts_low_power.tcl` and `flow/post_cts_low_power.tcl`, read only by the low_power variant, place each gate beside its macro with a BUFx4 after it, hang the gate on the core tree, through a tap buffer of its own so that the registers' branch keeps its load, where the pin's arrival comes nearest the registers' mean, and stop the run if a pin lies more than 40 ps from it (FLW-0998). Before the gates are hung, the hook moves each tree buffer that drives only leaf buffers and lies more than 20 um from their centre to that centre (FLW-0985), and it bounds each two-flop synchronizer's first-to-second data path at 150 ps in the flow's constraints alone (FLW-0986), so that the repairs size it; sign-off's SDC is unchanged (plan, section 6). Run 17 was made before these two steps, and run 19 with them. `scripts/sram_gate_check.tcl` fails unless each of the 19 pins is driven through buffers by a gate of its own, clocked from core_clk, with an enable from the logic and its test enable from `scan_en`; it fails on release 2.0's database on all 19 pins.
+- **Clock hooks.** `flow/pre_cts_low_power.tcl` and `flow/post_cts_low_power.tcl`, read only by the low_power variant, place each gate beside its macro with a BUFx4 after it, hang the gate on the core tree, through a tap buffer of its own so that the registers' branch keeps its load, where the pin's arrival comes nearest the registers' mean, and stop the run if a pin lies more than 40 ps from it (FLW-0998). Run 19 tried two more steps in the hook, a move of tree buffers that lie far from their leaves and a bound on each synchronizer's first-to-second data path in the flow's constraints; both were taken out again, so the hook is the one that made run 17 (plan, section 6). `scripts/sram_gate_check.tcl` fails unless each of the 19 pins is driven through buffers by a gate of its own, clocked from core_clk, with an enable from the logic and its test enable from `scan_en`; it fails on release 2.0's database on all 19 pins.
 - **Grid.** Release 2.0's grid, the M7 pair included: the drop estimate without the pair was within the limit, but keeping it leaves the floorplan stage equal to release 2.0's (plan, section 8).
 - **VT.** As release 2.0: no VT swap for leakage, which could gain at most 1.5 mW.
 
