@@ -232,10 +232,12 @@ and detailed route 48.5, with the router's first iteration at 15 minutes.
 7. What followed
 ================
 
-Run 18 (commit 4d53b71) moved the five far buffers to their loads' centre
-before the gates were hung. Its synthesis ran beside run 17's sign-off run at
-low priority and took 8.6 minutes against its budget of 8, and it was
-stopped in its placement, to start again with the synchronizer bound as
-well. Run 19 (commit 67f245b) carries both changes: the far buffers moved,
-and each two-flop synchronizer's first-to-second data path bounded at 150
-ps in the flow alone, so that the repairs size it.
+Run 18 (commit 4d53b71) moved the far buffers of section 5 to their loads'
+centre before the gates were hung. Its synthesis ran beside run 17's sign-off
+run at low priority and took 8.6 minutes against its budget of 8, and it was
+stopped in its placement, to start again with a synchronizer bound as well.
+Run 19 (commit 67f245b) carried both steps: its synchronizer kept 791.4 ps,
+but the buffer rule passed by the one buffer that made the skew, and the
+skew read 80.8 ps (``runs/19_low_power_steps.rst``). Both steps came out
+again (commit 0e70330), so the flow at the project's head is run 17's, and
+run 17 is release 2.1's run.

@@ -31,6 +31,7 @@ Run                    Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Over
 16 make low-power      stopped, route      +40.2     0           n/a        0         n/a    16,441
 17 make low-power      sign-off OPEN, ECO  +47.0     0           +5.1       0         0      16,347
 18 make low-power      stopped, place      n/a       n/a         n/a        n/a       n/a    n/a
+19 make low-power      final, GDS          n/a       n/a         n/a        0         0      n/a
 =====================  ==================  ========  ==========  =========  ========  =====  ==========
 
 Run 01 timed ideal clocks. Run 02 was stopped during hold repair, with its
@@ -87,7 +88,11 @@ first to reach sign-off: SIGNOFF OPEN with only the mutant draw open on its
 ps against 80) and one synchronizer's first-to-second slack (695.2 ps against
 700); it is listed with sign-off's figures on the low_power_eco variant. Run
 18 (commit 4d53b71) was stopped in its placement, once its synthesis had run
-over its budget beside run 17's sign-off run. 
+over its budget beside run 17's sign-off run. Run 19 (commit 67f245b) added that
+buffer move and a synchronizer bound to the hook; it mended the synchronizer
+but not the skew, both steps were taken out again, and it is listed at its
+final report with the router's count, its sign-off run not read. Release
+2.1 is run 17's database.
 
 ``runs/signoff.csv`` holds the figures of record, written by
 ``signoff run --record``: release 1.1's rows under ``vendace_mrl`` and release

@@ -28,7 +28,7 @@ What is open:
 
 - Release 1.2 is not signed off. Its one open item, listed in `tb/pending` with a reason that starts with 'tool:', is a limit of the sign-off command's equivalence check: `equiv` leaves the 32 next states of the CRC state register `u_frame_check.crc_state` undecided between the patched synthesis and the ECO's netlist. The resynthesis maps the CRC's XOR network differently from release 1.1's, and the check's SAT sweep does not decide two unlike XOR trees of 544 inputs. It proves the other 12,842 registers. The project's own `make register-equiv` stands in for the 32: it builds both netlists' cones of those registers back to registers and ports, and proves them equal by BDD (ABC's `collapse`) in about 10 seconds. It failed, as it must, on a copy of the netlist with one XOR2 of the CRC swapped for an XNOR2. Run 12 tried the row again with the sign-off command installed now, and `equiv` left the same 32 next states undecided, so the row stays.
 - Release 2.1 is not signed off. Its sign-off run gives SIGNOFF OPEN with one open item, the mutant draw, on a 'tool:' row in `tb/pending`: 25 of 30 mutants caught against 26 (the control draw 20 of 20). Two survivors, a read gate's test enable stuck at 1 and a register file's read enable stuck at 1, change only the clock pin of a register file at edges where its read enable is low, so no output changes, but the check's analysis counts the gated clock pin as a change and its equivalence proof stops at its time limit. `make gate-lockstep` stands in: all twelve bench runs with each edit on every reorder-buffer register file beside an ungated twin read equal data, and the same check fails with the read gates held shut. The other three survivors are release 2.0's equivalent mutants (Vendace-MRL Design Review, section 4). The sign-off command installed now (1.6d) was tried on the row again and left the same five survivors. The bench is locked, so no test was added: the five are listed misses.
-- Release 2.1's run 17 missed two own checks: core_clk skew 80.1 ps with OCV against 80 (82.2 ps with the SRAM clock pins) and slice 0's write-pointer synchronizer 695.2 ps against 700 (`runs/17_low_power_clean.rst`, section 5).
+- Release 2.1's run 17 missed two own checks: core_clk skew 80.1 ps with OCV against 80 (82.2 ps with the SRAM clock pins) and slice 0's write-pointer synchronizer 695.2 ps against 700 (`runs/17_low_power_clean.rst`, section 5). Their causes are read from the routed database: one tree buffer 28 um from its seven leaves, across the reorder buffer's macros, and a synchronizer's two stages placed apart behind an INVx1. A flow-only bound on the synchronizer paths mended the second in run 19, but was taken out with a buffer move that did not mend the first; neither is in release 2.1.
 - Release 2.0 has no open item. Its equivalence check against its own synthesis proves all 12,874 registers, so it needs no tool row. The weaknesses that are known and not mended are listed in its run record (`runs/14_grade_release.rst`, section 7).
 
 Which command rebuilds which release: `make signoff` rebuilds releases 1.1 and 1.2, `make grade` release 2.0 and `make low-power` release 2.1, each from a clean checkout. Releases 1.1, 1.2 and 2.0 need no rebuild for release 2.1: `scripts/release_inputs.sh` computes the content hash on which each of their 16 flow and ECO stages is rebuilt, and gives the same 16 hashes at commit 45ea35b (release 2.0) and at commit 67f245b, so their databases, verdicts and figures of record stand as runs 09, 12 and 14 left them. Release 2.1's files are read only by its own targets.
@@ -46,7 +46,7 @@ How it is built:
 - **Grid.** Release 2.0's grid, the M7 pair included: the drop estimate without the pair was within the limit, but keeping it leaves the floorplan stage equal to release 2.0's (plan, section 8).
 - **VT.** As release 2.0: no VT swap for leakage, which could gain at most 1.5 mW.
 
-Run 17 (`runs/17_low_power_clean.rst`) is one `make low-power` in a fresh clone of commit ade9b14 with an empty build folder. It ended after 2 h 1 min with every stage within its budget and SIGNOFF OPEN, the mutant draw alone open on its 'tool:' row, and the target failed on two own checks by a few picoseconds: core_clk's skew and one synchronizer's first-to-second slack (section 5 of its record gives their causes). Runs 15 and 16 led to it: run 15 was ended by a machine shutdown in its detailed route, and run 16 was stopped once its clock tree showed a branch made late by the gates, which the tap buffers cure.
+Run 17 (`runs/17_low_power_clean.rst`) is one `make low-power` in a fresh clone of commit ade9b14 with an empty build folder. It ended after 2 h 1 min with every stage within its budget and SIGNOFF OPEN, the mutant draw alone open on its 'tool:' row, and the target failed on two own checks by a few picoseconds: core_clk's skew and one synchronizer's first-to-second slack (section 5 of its record gives their causes). Runs 15 and 16 led to it: run 15 was ended by a machine shutdown in its detailed route, and run 16 was stopped once its clock tree showed a branch made late by the gates, which the tap buffers cure. Runs 18 and 19 tried two more hook steps against run 17's two misses (`runs/19_low_power_steps.rst`): a bound on each synchronizer's first-to-second path, which mended the synchronizer (791.4 ps), and a move of far tree buffers, which missed the buffer that makes the skew (80.8 ps). Both were taken out again, so `make low-power` at the project's head rebuilds run 17's release.
 
 The table gives each target of release 2.1 with the figure measured in run 17 (commit ade9b14, `signoff/vendace_mrl_1ghz_low_power.toml` and the own checks on the low_power_eco database), beside release 2.0's from run 14. Timing figures are at SS with 5% OCV unless stated. Figures that rest on the SRAMs' typical-only views are estimates.
 
