@@ -736,7 +736,7 @@ from release 2.1's first mutant draw. The results name run 17, the clean
        registered head ready bits.
      - The own clock report; hold at the macros' inputs at FF and the gate
        enables at SS (make macro-pin-timing); the sign-off run.
-     - Run 17: SRAM pins -21.0 to +19.6 ps from the registers' mean; core_clk skew 80.1 ps with OCV, 82.2 (FAIL) ps with the SRAM pins (both over 80 by 0.1 and 2.2 ps); hold at the SRAM inputs at least +5.1 ps at FF; gate enables at least 170.5 ps at SS
+     - Run 17: SRAM pins -21.0 to +19.6 ps from the registers' mean; core_clk skew 80.1 ps with OCV and 82.2 ps with the SRAM pins, over 80 by 0.1 and 2.2 ps, so open (run 17's record, section 5); hold at the SRAM inputs at least +5.1 ps at FF; gate enables at least 170.5 ps at SS
    * - P3
      - equiv and rtl compare release 2.1 only with its own synthesis and RTL,
        so a missed access would be caught by the bench alone.
@@ -768,7 +768,7 @@ from release 2.1's first mutant draw. The results name run 17, the clean
        measured again after the moves, and the hook stops if a pin lies more
        than 40 ps from the registers' mean (FLW-0998).
      - FLW-0996 lines at the clock-tree stage; the own clock report.
-     - Run 17: FLW-0996 pins -21.0 to +19.6 ps, within 40; no stop
+     - Run 17: FLW-0996 pins -21.1 to +20.0 ps at the clock tree (-21.0 to +19.6 ps routed), within 40; no stop
    * - R3
      - The gates and their buffers were set inside the macros' pin-side
        blockages, and each bank's read and write pairs on top of each other,

@@ -692,6 +692,12 @@ rx_clk2     920        168.3                   183.4                  44.3 ps
 rx_clk3     920        167.1                   181.4                  41.7 ps
 ==========  =========  ======================  =====================  ==============
 
+The mean core_clk arrival is 1.5 ps later than release 2.0's (266.6 ps), so
+a chip balanced to release 2.0 stays balanced. core_clk's skew with OCV
+misses the block's own limit of 80 ps by 0.1 ps, and by 2.2 ps with the SRAM
+clock pins counted; timing inside the block passes sign-off at every corner
+in both modes with that tree, and the miss is listed in the README.
+
 Release 2.1's views are written by ``make low-power`` into
 ``build/views_low_power``: GDS, LEF, netlist, SPEF at SS and FF, and the
 constraints and Liberty model of each mode at SS and FF, each written in a

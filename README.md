@@ -60,12 +60,12 @@ The table gives each target of release 2.1 with the figure measured in run 17 (c
 | Hold, both modes | slack at least 0, 10 ps uncertainty | +5.1 ps at FF, +14.3 at TT, +20.9 at SS | +5.5 ps at FF | `signoff` slack |
 | Gate enables | setup and hold met in both modes | setup at least 170.5 ps at SS, hold at least 145.4 ps at FF | n/a | `signoff` slack; `make macro-pin-timing` |
 | Hold at the SRAM inputs | at least 0 at FF | at least +5.1 ps | +5.5 ps | same |
-| core_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 317.4 ps and 80.1 ps (FAIL by 0.1 ps) | 303.5 and 66.3 ps | `scripts/clock_report.tcl` |
-| core_clk skew with the SRAM clock pins | at most 80 ps | 82.2 (FAIL) ps | 66.3 ps | same |
+| core_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 317.4 ps and 80.1 ps: skew missed by 0.1 ps | 303.5 and 66.3 ps | `scripts/clock_report.tcl` |
+| core_clk skew with the SRAM clock pins | at most 80 ps | 82.2 ps: missed by 2.2 ps | 66.3 ps | same |
 | rx_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 179.5 to 183.4 ps, skew 40.3 to 44.3 ps | 179.0 to 197.9 ps, skew 41.4 to 56.8 ps | same |
 | SRAM clock pins | slew at most 60 ps (TT) | 42.4 to 45.3 ps | 42.4 to 44.9 ps | same |
 | Gray pointer bits | each under 500 ps, spread within 100 ps | worst 145.0 ps, spread at most 62.3 ps; each synchronizer samples `write_gray` | worst 132.8, spread 59.1 | `scripts/crossing_report.tcl`, `doc/crossings_low_power.rst` |
-| Synchronizer first-to-second slack | at least 70% of the capturing period | slice 0's write pointer 695.2 ps against 700 (FAIL); the rest at least 776.3 (core), 1,087.8 (rx), 3,765.8 (ring) | 764.2 ps (core) | same |
+| Synchronizer first-to-second slack | at least 70% of the capturing period | slice 0's write pointer 695.2 ps against 700: missed by 4.8 ps; the rest at least 776.3 (core), 1,087.8 (rx), 3,765.8 (ring) | 764.2 ps (core) | same |
 | SLVT share | at most 28% of cells | 4.93% (3,421 of 69,413 cells) | 6.75% | `scripts/vt_share.tcl` |
 | Utilization | 52% within 2 points | 52.33% | 52.28% | `scripts/utilization.tcl` |
 | Routing, DRC, LVS | M1 to M7; no error beyond a stock block's | 0 violations; `drc` and `lvs` pass | the same | `signoff` routing, drc, lvs |
