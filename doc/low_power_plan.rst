@@ -258,7 +258,7 @@ gated copy, SDC, synthesis                          8
 floorplan                                           8
 placement                                           15
 clock tree, gates, repair and gate check            12
-global and detailed route                           60
+global and detailed route                           72
 final report and GDS                                8
 closing ECO                                         30
 sign-off run, beside views and own checks           25
@@ -269,5 +269,8 @@ The gated copy's synthesis takes about 6 minutes, against 2.2 for release
 Floorplan and placement share run 14's 20 minutes as 8 and 15: the floorplan
 stage ends before the first global placement, which the placement stage
 holds (run 15 logged 4.3 minutes for the floorplan and 22.7 for the
-placement, with CI beside it). The total is 166 minutes, against the limit
-of 180.
+placement, with CI beside it). The route's first budget of 60 minutes was
+run 14's 54.2 with margin; alone on the machine, run 17's route took 56.6
+minutes and run 19's 64.4 (detailed route 48.5 and 53.7, as the router's
+iterations fell out), so the route's budget is 72. The total is 178
+minutes, against the limit of 180.

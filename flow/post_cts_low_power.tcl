@@ -9,6 +9,32 @@ set dbu   [$block getDbUnitsPerMicron]
 # reference pin at the registers' mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+
+# Two-flop synchronizers: the specification wants at least 70% of the period
+# from the first stage to the second, which the SDC's setup check does not
+# ask for. In run 17 slice 0's write pointer synchronizer kept 695.2 ps
+# against 700, its two stages apart behind an INVx1 with 145 ps of slew, since
+# the repairs saw 695 ps of positive slack. The flow alone bounds each
+# first-to-second data path at 150 ps, so that the repairs size it (run 19:
+# 791.4 ps); sign-off reads the SDC without this bound, and it relaxes
+# nothing.
+set synchronizers 0
+set prefixes {}
+foreach cell [get_cells -quiet *.stage1*] {
+    if {[regexp {^(.*)\.stage1\[} [get_full_name $cell] -> prefix]} {
+        if {$prefix ni $prefixes} { lappend prefixes $prefix }
+    }
+}
+foreach prefix $prefixes {
+    set second [get_cells -quiet $prefix.q*]
+    if {[llength $second] == 0} continue
+    set_max_delay -ignore_clock_latency 150 -from [get_cells $prefix.stage1*] -to $second
+    incr synchronizers
+}
+if {$synchronizers == 0} {
+    utl::error FLW 987 "No two-flop synchronizer found to bound."
+}
+utl::info FLW 986 "$synchronizers synchronizers bounded at 150 ps from the first stage to the second."
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -51,6 +77,83 @@ while {[llength $frontier]} {
 if {[llength $leaves] == 0} {
     utl::error FLW 994 "No leaf buffer of the core tree found."
 }
+
+# ------------------------------------------------------------------------------
+# Buffers above the leaves
+# ------------------------------------------------------------------------------
+
+# The tree builder leaves some buffers that drive only leaf buffers at their
+# parent's place, up to 70 um from the leaves they drive, often across an
+# SRAM. The wire out to the leaves then carries all their loads: in run 17
+# one such net of 105 um, from clkbuf_6_31__f_core_clk 28 um west of its
+# seven leaves across the reorder buffer's macros, made those leaves'
+# registers the latest of the tree by 13 ps (routed and extracted), and
+# core_clk's skew read 80.1 ps against 80. Each such buffer more than 20 um
+# from its leaves' centre moves there, so that the long wire feeds one
+# buffer pin. A dummy load that the tree builder hung on the buffer's net
+# (a cell whose outputs drive nothing, such as clkload12 beside that buffer)
+# does not hold the buffer back, as it did in run 19: it moves with the
+# buffer and keeps its place beside it.
+proc dummy_load {inst} {
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        if {[$iterm getNet] ne "NULL"} { return 0 }
+        incr outputs
+    }
+    return [expr {$outputs > 0}]
+}
+
+set far_limit [expr {20 * $dbu}]
+set moved_buffers 0
+set moved_dummies 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_*_core_clk $name] || [string match clkbuf_leaf_* $name]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL"} continue
+    set leaf_pins {}
+    set dummies {}
+    set others 0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match clkbuf_leaf_* [$load getName]]} {
+            lappend leaf_pins $iterm
+        } elseif {[dummy_load $load]} {
+            lappend dummies $load
+        } else {
+            incr others
+        }
+    }
+    if {$others || [llength $leaf_pins] == 0} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $leaf_pins {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $leaf_pins]}]
+    set centre_y [expr {$sum_y / [llength $leaf_pins]}]
+    lassign [[$inst findITerm A] getAvgXY] found x y
+    if {abs($centre_x - $x) + abs($centre_y - $y) <= $far_limit} continue
+    set box [$inst getBBox]
+    set shift_x [expr {$centre_x - ([$box xMin] + [$box xMax]) / 2}]
+    set shift_y [expr {$centre_y - ([$box yMin] + [$box yMax]) / 2}]
+    foreach moving [concat [list $inst] $dummies] {
+        lassign [$moving getLocation] old_x old_y
+        $moving setLocation [expr {$old_x + $shift_x}] [expr {$old_y + $shift_y}]
+    }
+    utl::info FLW 984 [format "%s and %d dummy loads moved %.1f um to the centre of its %d leaves." \
+        $name [llength $dummies] [expr {(abs($shift_x) + abs($shift_y)) / double($dbu)}] [llength $leaf_pins]]
+    incr moved_buffers
+    incr moved_dummies [llength $dummies]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 985 "$moved_buffers buffers above the leaves moved to their leaves' centre, with $moved_dummies dummy loads."
 
 # ------------------------------------------------------------------------------
 # SRAM clock gates
@@ -129,7 +232,7 @@ foreach entry $::sram_clock_gates {
     $driver setPlacementStatus PLACED
     $gate setLocation [expr {$pin_x + $side * 4 * $dbu}] $pin_y
     $gate setPlacementStatus PLACED
-    lappend pairs [list $gate $inst $pin_name $best $level]
+    lappend pairs [list $gate $inst $pin_name $best $level $driver]
     incr count
 }
 utl::info FLW 995 "$count SRAM clock gates hung on the core tree."
@@ -206,6 +309,61 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 set target [mean_register_arrival]
+
+# Delay buffer for an early pin: the levels of a chain lie one tree buffer,
+# some 30 ps, apart, so the tap rule can leave a pin up to half that or more
+# early. In run 19 the write buffer's low-half pin kept a level 30.7 ps
+# before the registers' mean, and set core_clk's skew with the SRAM pins at
+# 87.6 ps. A pin more than 10 ps early gets a BUFx2 between its gate and its
+# BUFx4, which delays it by about one small buffer; the buffer stays only
+# where it brings the pin closer to the mean.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set trials {}
+foreach pair $pairs {
+    lassign $pair gate inst pin_name chain level driver
+    set error [expr {[pin_arrival $inst $pin_name] - $target}]
+    if {$error >= -10.0} continue
+    set gated  [[$driver findITerm A] getNet]
+    set name   "sram_clock_delay_[llength $trials]"
+    set delay  [odb::dbInst_create $block $delay_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    [$driver findITerm A] disconnect
+    [$delay findITerm A] connect $gated
+    [$delay findITerm Y] connect $output
+    [$driver findITerm A] connect $output
+    lassign [$driver getLocation] x y
+    lassign [$gate getLocation] gate_x gate_y
+    $delay setLocation [expr {($x + $gate_x) / 2}] $y
+    $delay setPlacementStatus PLACED
+    lappend trials [list $delay $output $gated $driver $inst $pin_name $error]
+}
+set delayed 0
+if {[llength $trials]} {
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set kept {}
+    foreach trial $trials {
+        lassign $trial delay output gated driver inst pin_name before
+        set after [expr {[pin_arrival $inst $pin_name] - $target}]
+        if {abs($after) < abs($before)} {
+            lappend kept $trial
+            continue
+        }
+        [$driver findITerm A] disconnect
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+        [$driver findITerm A] connect $gated
+    }
+    set delayed [llength $kept]
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    set target [mean_register_arrival]
+}
+utl::info FLW 983 "$delayed of [llength $trials] early SRAM clock pins kept a delay buffer."
+
 set astray 0
 foreach pair $pairs {
     lassign $pair gate inst pin_name

@@ -348,7 +348,7 @@ stage-times-test:
 	        > $(PROJECT_ROOT)/build/stage_times_test.log 2>&1; then \
 	    echo "STAGE TIMES TEST FAILED: an over-budget log passed"; exit 1; \
 	fi; \
-	grep -q "^FAIL route took 75.0 min against 60" $(PROJECT_ROOT)/build/stage_times_test.log \
+	grep -q "^FAIL route took 75.0 min against 72" $(PROJECT_ROOT)/build/stage_times_test.log \
 	    || { echo "STAGE TIMES TEST FAILED: not failed on the route stage"; exit 1; }; \
 	echo "STAGE TIMES TEST PASSED: the over-budget route stage failed"
 

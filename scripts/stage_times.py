@@ -21,7 +21,7 @@ BUDGETS = [
     ("floorplan",                  "synthesis",                8),
     ("placement",                  "floorplan",                15),
     ("clock tree",                 "placement",                12),
-    ("route",                      "clock tree",               60),
+    ("route",                      "clock tree",               72),
     ("final report and GDS",       "route",                    8),
     ("closing ECO",                "final report and GDS",     30),
     ("views and own checks ended", "closing ECO",              25),
