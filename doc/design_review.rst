@@ -692,8 +692,9 @@ and the checks were then read against the requirements, before the first
 full run, by a reading that took no part in them and tried to break the gate
 enables, the test enable, the tree with 19 more gates, gate-level simulation,
 the power estimate and the workload. R1 to R6 came from that reading, and M1
-from release 2.1's first mutant draw. The results name run 17, the clean
-``make low-power``.
+from release 2.1's first mutant draw. The results name run 20, the clean
+``make low-power`` that made release 2.1, and run 17 where it left an item
+open.
 
 .. list-table::
    :header-rows: 1
@@ -721,7 +722,7 @@ from release 2.1's first mutant draw. The results name run 17, the clean
      - The gate check at the clock-tree stage and on the final database;
        make low-power-gate-check-test on release 2.0's clock-tree database;
        equiv and power in the sign-off run.
-     - Passes in run 17: the gate check at the clock tree and on the final database (19 of 19); it failed on release 2.0's clock-tree database on all 19 pins; equiv proved in full; power 88.2 mW
+     - Passes in run 20: the gate check at the clock tree and on the final database (19 of 19); it failed on release 2.0's clock-tree database on all 19 pins (run 17's session); equiv proved in full; power 88.2 mW
    * - P2
      - Gates at the present tap add 35 to 45 ps at SS before the macro pins,
        against 13.7 ps of skew margin and +5.5 ps of hold at FF.
@@ -731,12 +732,15 @@ from release 2.1's first mutant draw. The results name run 17, the clean
        registers' mean; the hook stops past 40 ps. Each tapped net gets a
        tap buffer of its own, so the gates do not load the registers'
        branch (added after run 16's clock tree, where they made one branch
-       38 ps late). Enables were budgeted (plan, section 5). The ROB read
+       38 ps late). After run 17, tree buffers far from their leaves move
+       to them, dummy loads with them, and a pin left more than 10 ps early
+       gets a delay buffer (plan, section 6). Enables were budgeted (plan,
+       section 5). The ROB read
        enables, which passed a 128-to-1 select, are computed from
        registered head ready bits.
      - The own clock report; hold at the macros' inputs at FF and the gate
        enables at SS (make macro-pin-timing); the sign-off run.
-     - Run 17: SRAM pins -21.0 to +19.6 ps from the registers' mean; core_clk skew 80.1 ps with OCV and 82.2 ps with the SRAM pins, over 80 by 0.1 and 2.2 ps, so open (run 17's record, section 5); hold at the SRAM inputs at least +5.1 ps at FF; gate enables at least 170.5 ps at SS
+     - Passes in run 20: SRAM pins -9.1 to +18.8 ps from the registers' mean; core_clk skew 69.9 ps with OCV, also with the SRAM pins; hold at the SRAM inputs at least +3.1 ps at FF; gate enables at least 154.8 ps at SS. Run 17 had missed the skew by 0.1 ps (82.2 ps with the SRAM pins)
    * - P3
      - equiv and rtl compare release 2.1 only with its own synthesis and RTL,
        so a missed access would be caught by the bench alone.
@@ -748,7 +752,7 @@ from release 2.1's first mutant draw. The results name run 17, the clean
        twin in all twelve runs.
      - The locked bench on the RTL and both netlists; the assertion test;
        the lockstep check.
-     - Passes in run 17: all twelve runs on the RTL and both netlists with every assertion held; the assertion test fires both edited copies; the lockstep check passes and fails with the read gates held shut
+     - Passes in run 20: all twelve runs on the RTL and both netlists with every assertion held. The assertion test and the lockstep check read the RTL, unchanged since run 17's session, where they passed (the lockstep check failing with the read gates held shut); they were not run again
    * - R1
      - The plan took the gate's enable setup as 20 ps and left out OCV. The
        ICGx1 enable setup at SS is 55 to 86 ps, and the request table's
@@ -759,7 +763,7 @@ from release 2.1's first mutant draw. The results name run 17, the clean
        at least +113 ps, worst core endpoint +42.9 ps on an elastic-buffer
        gate. A registered superset stands ready for the request table.
      - Gate enables at SS in make macro-pin-timing and sign-off's slack.
-     - Run 17: request table's enable +212.1 ps, ROB read gates at least +170.5 ps at SS; the registered superset was not needed
+     - Run 20: request table's enable +202.3 ps, ROB read gates at least +154.8 ps at SS; the registered superset was not needed
    * - R2
      - The tap rule could leave a pin late and nothing would stop the run.
        Its estimate leaves out the wire to the gate.
@@ -768,7 +772,7 @@ from release 2.1's first mutant draw. The results name run 17, the clean
        measured again after the moves, and the hook stops if a pin lies more
        than 40 ps from the registers' mean (FLW-0998).
      - FLW-0996 lines at the clock-tree stage; the own clock report.
-     - Run 17: FLW-0996 pins -21.1 to +20.0 ps at the clock tree (-21.0 to +19.6 ps routed), within 40; no stop
+     - Run 20: FLW-0996 pins -11.8 to +19.3 ps at the clock tree (-9.1 to +18.8 ps routed), within 40; no stop
    * - R3
      - The gates and their buffers were set inside the macros' pin-side
        blockages, and each bank's read and write pairs on top of each other,
@@ -776,7 +780,7 @@ from release 2.1's first mutant draw. The results name run 17, the clean
      - minor
      - detailed_placement runs before the tap is measured.
      - check_placement at the clock-tree stage.
-     - Passes in run 17: check_placement clean at the clock-tree stage
+     - Passes in run 20: check_placement clean at the clock-tree stage
    * - R4
      - The wrapper assertions cannot fail in this design, since each gate
        enable is the very net of its macro enable, so they do not show that
@@ -829,4 +833,4 @@ from release 2.1's first mutant draw. The results name run 17, the clean
      - mutants in the sign-off run, also with signoff 1.6d; make
        gate-lockstep.
      - Open: mutants stays failed on the pending row; signoff 1.6d left the
-       same five survivors
+       same five survivors, again in run 20

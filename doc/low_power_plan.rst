@@ -187,27 +187,41 @@ tree: 120.6 and 378.5 ps, and 66.3 and 303.5 ps once routed).
 
 Run 17 routed with the tap buffers and missed two own checks by a few
 picoseconds (its record, section 5). Run 19 tried two more steps in the
-hook, and both were taken out again, so the hook is run 17's (its record,
-section 5):
+hook and was not taken (its record, section 5). The hook now holds three
+steps against those misses:
 
-- Buffers above the leaves. In run 17 one tree buffer, 28 um west of its
-  seven leaves across the reorder buffer's macros, drove a routed net of
-  105 um whose 39 ps made its 140 registers the latest of the tree, and
-  core_clk's skew read 80.1 ps with OCV. Run 19 moved each buffer that
-  drives only leaf buffers and lies more than 20 um from their centre to
-  that centre. It moved five, but not that one, whose net also feeds a
-  dummy load that the tree builder put beside it, and the skew read 80.8
-  ps; the write buffer's gate then tapped a level whose pin stands 30.7 ps
-  early, which took the skew with the SRAM pins to 87.6 ps. A rule that
-  looks past dummy loads, judged on a routed database, is the next step.
 - Synchronizer bound. The specification wants 70% of the period from a
   synchronizer's first stage to its second (700 ps at 1.0 GHz), which the
   SDC's setup check does not ask for. In run 17 slice 0's write pointer
-  synchronizer kept 695.2 ps, its stages apart behind an INVx1. Run 19
-  bounded each first-to-second data path at 150 ps with set_max_delay
-  -ignore_clock_latency in the flow's constraints alone, and the same
-  synchronizer kept 791.4 ps. The bound works, but it came out with the
-  other step, so that the hook stays the one that made run 17.
+  synchronizer kept 695.2 ps, its stages apart behind an INVx1. The hook
+  bounds each first-to-second data path at 150 ps with set_max_delay
+  -ignore_clock_latency in the flow's constraints alone, so that the
+  repairs size it; in run 19 the same synchronizer kept 791.4 ps. Sign-off
+  reads the SDC without the bound, which relaxes nothing.
+- Buffers above the leaves. In run 17 one tree buffer,
+  clkbuf_6_31__f_core_clk, 28 um west of its seven leaves across the
+  reorder buffer's macros, drove a routed net of 105 um whose 39 ps made
+  its 140 registers the latest of the tree by 13 ps, and core_clk's skew
+  read 80.1 ps with OCV. Each tree buffer that drives only leaf buffers and
+  lies more than 20 um from their centre moves to that centre, so that the
+  long wire feeds one buffer pin. Run 19's first form of the rule moved five
+  buffers but not that one, whose net also feeds a dummy load that the tree
+  builder put beside it (skew 80.8 ps). A dummy load, a cell whose outputs
+  drive nothing, no longer holds a buffer back: it moves with the buffer and
+  keeps its place beside it.
+- Delay buffer for an early pin. The levels of a chain stand about one tree
+  buffer, some 30 ps, apart, so the tap rule can leave a pin well before the
+  registers' mean: in run 19 the write buffer's low-half pin stood 30.7 ps
+  early and set the skew with the SRAM pins at 87.6 ps. A pin more than
+  10 ps early gets a BUFx2 between its gate and its BUFx4, which stays only
+  where it brings the pin nearer the mean.
+
+Run 20 routed with the three steps (its record, section 5). The hook moved
+nine buffers, clkbuf_6_31__f_core_clk among them with its dummy load, and
+gave four pins a delay buffer. Routed and extracted, core_clk's skew read
+69.9 ps with OCV, with the SRAM clock pins inside the registers' span
+(-9.1 to +18.8 ps from their mean), and slice 0's write pointer
+synchronizer kept 794.2 ps.
 
 Hold at the macros' input pins is read at FF after the tree and after the
 ECO, with the macro clock pins against the registers that feed them. A macro

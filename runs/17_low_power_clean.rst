@@ -239,5 +239,7 @@ stopped in its placement, to start again with a synchronizer bound as well.
 Run 19 (commit 67f245b) carried both steps: its synchronizer kept 791.4 ps,
 but the buffer rule passed by the one buffer that made the skew, and the
 skew read 80.8 ps (``runs/19_low_power_steps.rst``). Both steps came out
-again (commit 0e70330), so the flow at the project's head is run 17's, and
-run 17 is release 2.1's run.
+again (commit 0e70330). Run 20 (commit 63daba1) carried the synchronizer
+bound, a buffer move that looks past dummy loads and a delay buffer for
+early SRAM clock pins, met every own check and became release 2.1's run
+(``runs/20_low_power_release.rst``).

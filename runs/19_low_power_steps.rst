@@ -79,7 +79,9 @@ rebuilds release 2.1 as run 17 made it: run 19 misses the same skew check by
 more, misses the skew check with the SRAM pins by 7.6 ps, and its target
 misses two stage budgets. The synchronizer bound is the fix for run 17's
 crossing miss, and a buffer rule that looks past dummy loads, judged on a
-routed database, the fix for its skew; neither is in release 2.1.
+routed database, the fix for its skew; neither is in run 17's release.
+Run 20 (commit 63daba1) took up both, with the buffer rule looking past
+dummy loads, and became release 2.1's run (``runs/20_low_power_release.rst``).
 
 6. Weaknesses
 =============

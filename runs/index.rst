@@ -32,6 +32,7 @@ Run                    Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Over
 17 make low-power      sign-off OPEN, ECO  +47.0     0           +5.1       0         0      16,347
 18 make low-power      stopped, place      n/a       n/a         n/a        n/a       n/a    n/a
 19 make low-power      final, GDS          n/a       n/a         n/a        0         0      n/a
+20 make low-power      sign-off OPEN, ECO  +52.3     0           +3.1       0         0      16,321
 =====================  ==================  ========  ==========  =========  ========  =====  ==========
 
 Run 01 timed ideal clocks. Run 02 was stopped during hold repair, with its
@@ -75,7 +76,7 @@ an empty build folder, alone on the machine, which gave SIGNOFF PASS on
 comparisons and the views passing. Runs 11 and 14 are listed with sign-off's
 figures on the 1ghz_eco variant.
 
-Runs 15 to 17 are release 2.1, the grade with its SRAM clocks gated, each
+Runs 15 to 20 are release 2.1, the grade with its SRAM clocks gated, each
 one ``make low-power`` from a fresh clone with an empty build folder. Run 15
 (commit 284d5e6) was ended in its detailed route when the machine was shut
 down, and is listed with the slack after the clock tree's repairs and the
@@ -91,11 +92,17 @@ ps against 80) and one synchronizer's first-to-second slack (695.2 ps against
 over its budget beside run 17's sign-off run. Run 19 (commit 67f245b) added that
 buffer move and a synchronizer bound to the hook; it mended the synchronizer
 but not the skew, both steps were taken out again, and it is listed at its
-final report with the router's count, its sign-off run not read. Release
-2.1 is run 17's database.
+final report with the router's count, its sign-off run not read. Run 20
+(commit 63daba1) carries the synchronizer bound, the buffer move that looks
+past dummy loads and a delay buffer for early SRAM clock pins: SIGNOFF OPEN
+with only the mutant draw open on its 'tool:' row, every own check and
+stage budget met (core_clk skew 69.9 ps, slice 0's synchronizer 794.2 ps)
+and LOW POWER TARGET PASSED; it is listed with sign-off's figures on the
+low_power_eco variant. Release 2.1 is run 20's database.
 
 ``runs/signoff.csv`` holds the figures of record, written by
 ``signoff run --record``: release 1.1's rows under ``vendace_mrl`` and release
 1.2's under ``vendace_mrl_counter_clear`` from run 09 (run 12 wrote them again,
 equal row for row), release 2.0's under ``vendace_mrl_1ghz`` from run
-14, and release 2.1's under ``vendace_mrl_1ghz_low_power`` from run 17.
+14, and release 2.1's under ``vendace_mrl_1ghz_low_power`` from run 20
+(run 17's rows before it).

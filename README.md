@@ -13,7 +13,7 @@ OpenROAD-flow-scripts.
 
 [![Layout of vendace_mrl, release 2.1](doc/layout_small.png)](doc/layout_2_1.png)
 
-The picture shows release 2.1, the grade with its SRAM clocks gated: the final database of run 17 (commit ade9b14, low_power_eco variant), drawn by `scripts/layout_picture.py` at 600 pixels with the 19 SRAM clock gates marked as circles beside their macros' clock pins (`make picture PICTURE_GATES=1`). Full-size pictures: [release 2.1](doc/layout_2_1.png) (run 17), [release 2.0](doc/layout_2_0.png) (run 14), [release 1.2](doc/layout.png) (run 09, with the ECO's cells marked) and [release 1.1](doc/layout_1_1.png) (run 09). Each unit's registers have their own colour (only registers keep their unit's name in the flat netlist, so other cells are grey), and the macros are outlined and labelled. The four receive slices lie along the west edge with deskew (yellow) beside them and frame check (red) to their east, around the light grey oval of frame check's CRC-32 engine (`u_frame_check.u_crc`, about 3,400 XOR2 and XNOR2 cells and no register). The write buffer's two macros stand at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, with the DFI interface (green) along the east edge. In the grade, the 304 bank-state registers of `u_scheduler.g_bank` (dark red) form one block west of the scheduler's cluster (blue), where the placement anchored them, instead of a band along the west edge.
+The picture shows release 2.1, the grade with its SRAM clocks gated: the final database of run 20 (commit 63daba1, low_power_eco variant), drawn by `scripts/layout_picture.py` at 600 pixels with the 19 SRAM clock gates marked as circles beside their macros' clock pins (`make picture PICTURE_GATES=1`). Full-size pictures: [release 2.1](doc/layout_2_1.png) (run 20), [release 2.0](doc/layout_2_0.png) (run 14), [release 1.2](doc/layout.png) (run 09, with the ECO's cells marked) and [release 1.1](doc/layout_1_1.png) (run 09). Each unit's registers have their own colour (only registers keep their unit's name in the flat netlist, so other cells are grey), and the macros are outlined and labelled. The four receive slices lie along the west edge with deskew (yellow) beside them and frame check (red) to their east, around the light grey oval of frame check's CRC-32 engine (`u_frame_check.u_crc`, about 3,400 XOR2 and XNOR2 cells and no register). The write buffer's two macros stand at the north-east, the request table in the centre and the reorder buffer's eight register files as four pairs at the south-east, with the DFI interface (green) along the east edge. In the grade, the 304 bank-state registers of `u_scheduler.g_bank` (dark red) form one block west of the scheduler's cluster (blue), where the placement anchored them, instead of a band along the west edge.
 
 **Status.** Four releases are built from this repository, and three commands rebuild them from a clean checkout:
 
@@ -22,16 +22,17 @@ The picture shows release 2.1, the grade with its SRAM clocks gated: the final d
 | 1.1 | the 0.9 GHz block | `make signoff` | `signoff/vendace_mrl.toml`, eco variant | **SIGNOFF PASS** (runs 09 and 12) |
 | 1.2 | release 1.1 with the counter clear, an ECO on its routed database | `make signoff` | `signoff/vendace_mrl_counter_clear.toml` | **SIGNOFF OPEN**: `equiv` open on a 'tool:' row (runs 09 and 12) |
 | 2.0 | release 1.2's function at 1.0 GHz, implemented again from synthesis in release 1.1's outline and pins | `make grade` | `signoff/vendace_mrl_1ghz.toml` | **SIGNOFF PASS** (run 14) |
-| 2.1 | release 2.0 with each SRAM clock pin behind a clock gate that its macro's own enables open, a drop-in for releases 1.1 and 2.0 | `make low-power` | `signoff/vendace_mrl_1ghz_low_power.toml` | **SIGNOFF OPEN** (run 17) |
+| 2.1 | release 2.0 with each SRAM clock pin behind a clock gate that its macro's own enables open, a drop-in for releases 1.1 and 2.0 | `make low-power` | `signoff/vendace_mrl_1ghz_low_power.toml` | **SIGNOFF OPEN** (run 20) |
 
 What is open:
 
 - Release 1.2 is not signed off. Its one open item, listed in `tb/pending` with a reason that starts with 'tool:', is a limit of the sign-off command's equivalence check: `equiv` leaves the 32 next states of the CRC state register `u_frame_check.crc_state` undecided between the patched synthesis and the ECO's netlist. The resynthesis maps the CRC's XOR network differently from release 1.1's, and the check's SAT sweep does not decide two unlike XOR trees of 544 inputs. It proves the other 12,842 registers. The project's own `make register-equiv` stands in for the 32: it builds both netlists' cones of those registers back to registers and ports, and proves them equal by BDD (ABC's `collapse`) in about 10 seconds. It failed, as it must, on a copy of the netlist with one XOR2 of the CRC swapped for an XNOR2. Run 12 tried the row again with the sign-off command installed now, and `equiv` left the same 32 next states undecided, so the row stays.
-- Release 2.1 is not signed off. Its sign-off run gives SIGNOFF OPEN with one open item, the mutant draw, on a 'tool:' row in `tb/pending`: 25 of 30 mutants caught against 26 (the control draw 20 of 20). Two survivors, a read gate's test enable stuck at 1 and a register file's read enable stuck at 1, change only the clock pin of a register file at edges where its read enable is low, so no output changes, but the check's analysis counts the gated clock pin as a change and its equivalence proof stops at its time limit. `make gate-lockstep` stands in: all twelve bench runs with each edit on every reorder-buffer register file beside an ungated twin read equal data, and the same check fails with the read gates held shut. The other three survivors are release 2.0's equivalent mutants (Vendace-MRL Design Review, section 4). The sign-off command installed now (1.6d) was tried on the row again and left the same five survivors. The bench is locked, so no test was added: the five are listed misses.
-- Release 2.1's run 17 missed two own checks: core_clk skew 80.1 ps with OCV against 80 (82.2 ps with the SRAM clock pins) and slice 0's write-pointer synchronizer 695.2 ps against 700 (`runs/17_low_power_clean.rst`, section 5). Their causes are read from the routed database: one tree buffer 28 um from its seven leaves, across the reorder buffer's macros, and a synchronizer's two stages placed apart behind an INVx1. A flow-only bound on the synchronizer paths mended the second in run 19, but was taken out with a buffer move that did not mend the first; neither is in release 2.1.
+- Release 2.1 is not signed off. Its sign-off run gives SIGNOFF OPEN with one open item, the mutant draw, on a 'tool:' row in `tb/pending`: 25 of 30 mutants caught against 26 (the control draw 20 of 20). Two survivors, a read gate's test enable stuck at 1 and a register file's read enable stuck at 1, change only the clock pin of a register file at edges where its read enable is low, so no output changes, but the check's analysis counts the gated clock pin as a change and its equivalence proof stops at its time limit. `make gate-lockstep` stands in: all twelve bench runs with each edit on every reorder-buffer register file beside an ungated twin read equal data, and the same check fails with the read gates held shut. The other three survivors are release 2.0's equivalent mutants (Vendace-MRL Design Review, section 4). The sign-off command installed now (1.6d) was tried on the row again, last in release 2.1's run 20, and left the same five survivors. The bench is locked, so no test was added: the five are listed misses.
+- Release 2.1 meets every other target in run 20, its own checks and stage budgets too. The weaknesses that are known and not mended are listed in its run record (`runs/20_low_power_release.rst`, section 7): the closing ECO ended 1.3 minutes inside its budget, and the least hold margin is +3.1 ps at an SRAM input at FF.
+- Release 1.2's 'tool:' row was not tried again in this release's work: trying it needs release 1.1's database and release 1.2's ECO rebuilt by `make signoff`, which was not run.
 - Release 2.0 has no open item. Its equivalence check against its own synthesis proves all 12,874 registers, so it needs no tool row. The weaknesses that are known and not mended are listed in its run record (`runs/14_grade_release.rst`, section 7).
 
-Which command rebuilds which release: `make signoff` rebuilds releases 1.1 and 1.2, `make grade` release 2.0 and `make low-power` release 2.1, each from a clean checkout. Releases 1.1, 1.2 and 2.0 need no rebuild for release 2.1: `scripts/release_inputs.sh` computes the content hash on which each of their 16 flow and ECO stages is rebuilt, and gives the same 16 hashes at commit 45ea35b (release 2.0) and at commit 67f245b, so their databases, verdicts and figures of record stand as runs 09, 12 and 14 left them. Release 2.1's files are read only by its own targets.
+Which command rebuilds which release: `make signoff` rebuilds releases 1.1 and 1.2, `make grade` release 2.0 and `make low-power` release 2.1, each from a clean checkout. Releases 1.1, 1.2 and 2.0 need no rebuild for release 2.1: `scripts/release_inputs.sh` computes the content hash on which each of their 16 flow and ECO stages is rebuilt, and gives the same 16 hashes at commit 45ea35b (release 2.0) and at commit 63daba1 (release 2.1's run), so their databases, verdicts and figures of record stand as runs 09, 12 and 14 left them. Release 2.1's files are read only by its own targets.
 
 Release 1.1 stays as it was signed off in run 08, and release 1.2 as it was made in run 09: `make signoff` rebuilds both from the unchanged RTL, bench, model and flow. Run 12 (`runs/12_release_rebuild.rst`) ran it from a fresh clone of commit 638d3eb, which holds the grade's changes to the shared flow (each behind a setting that only the grade's targets give): both verdicts came out again, and the 32 figures of record of the two releases equal run 09's row for row. Release 1.0 was run 06's database, which was not signed off.
 
@@ -42,41 +43,41 @@ Release 2.1 is release 2.0, the 1.0 GHz grade, with every SRAM clock pin behind 
 How it is built:
 
 - **RTL.** `patches/low_power.patch` goes on top of release 1.2's patched copy, in `build/low_power/source`; `rtl/` and the counter clear patch are untouched, so releases 1.1, 1.2 and 2.0 keep their inputs. Each SRAM wrapper gates each clock pin through the project's clock-gate wrapper and takes the gate's enable as a port (19 gates: the read and write clocks of the eight reorder-buffer register files, the request table and the two write-buffer macros). Each wrapper asserts at every rising edge that a macro enable implies its gate enable. The reorder buffer's read enables come from head ready bits registered a cycle early, since the 128-to-1 select of ready bits left too little of the cycle for the gate's enable; read data still reaches the response in 5 cycles. The receive slices hold their write pointers in Gray code alone, so each synchronizer samples `write_gray` and no merged register needs a crossing entry. Each gate's test enable is `scan_en`: 0 in `func`, 1 in `shift`, so the macros are clocked every shift cycle as in release 2.0 (Vendace-MRL Specification, section 8.4).
-- **Clock hooks.** `flow/pre_cts_low_power.tcl` and `flow/post_cts_low_power.tcl`, read only by the low_power variant, place each gate beside its macro with a BUFx4 after it, hang the gate on the core tree, through a tap buffer of its own so that the registers' branch keeps its load, where the pin's arrival comes nearest the registers' mean, and stop the run if a pin lies more than 40 ps from it (FLW-0998). Run 19 tried two more steps in the hook, a move of tree buffers that lie far from their leaves and a bound on each synchronizer's first-to-second data path in the flow's constraints; both were taken out again, so the hook is the one that made run 17 (plan, section 6). `scripts/sram_gate_check.tcl` fails unless each of the 19 pins is driven through buffers by a gate of its own, clocked from core_clk, with an enable from the logic and its test enable from `scan_en`; it fails on release 2.0's database on all 19 pins.
+- **Clock hooks.** `flow/pre_cts_low_power.tcl` and `flow/post_cts_low_power.tcl`, read only by the low_power variant, place each gate beside its macro with a BUFx4 after it, hang the gate on the core tree, through a tap buffer of its own so that the registers' branch keeps its load, where the pin's arrival comes nearest the registers' mean, and stop the run if a pin lies more than 40 ps from it (FLW-0998). Three further steps came from run 17's two misses (plan, section 6): each synchronizer's first-to-second data path is bounded at 150 ps in the flow's constraints alone, so that the repairs keep its stages together; a tree buffer that drives only leaf buffers and lies more than 20 um from them moves to their centre, with any dummy load on its net; and a pin left more than 10 ps early by the tap gets a BUFx2 delay buffer where that brings it nearer the mean. `scripts/sram_gate_check.tcl` fails unless each of the 19 pins is driven through buffers by a gate of its own, clocked from core_clk, with an enable from the logic and its test enable from `scan_en`; it fails on release 2.0's database on all 19 pins.
 - **Grid.** Release 2.0's grid, the M7 pair included: the drop estimate without the pair was within the limit, but keeping it leaves the floorplan stage equal to release 2.0's (plan, section 8).
 - **VT.** As release 2.0: no VT swap for leakage, which could gain at most 1.5 mW.
 
-Run 17 (`runs/17_low_power_clean.rst`) is one `make low-power` in a fresh clone of commit ade9b14 with an empty build folder. It ended after 2 h 1 min with every stage within its budget and SIGNOFF OPEN, the mutant draw alone open on its 'tool:' row, and the target failed on two own checks by a few picoseconds: core_clk's skew and one synchronizer's first-to-second slack (section 5 of its record gives their causes). Runs 15 and 16 led to it: run 15 was ended by a machine shutdown in its detailed route, and run 16 was stopped once its clock tree showed a branch made late by the gates, which the tap buffers cure. Runs 18 and 19 tried two more hook steps against run 17's two misses (`runs/19_low_power_steps.rst`): a bound on each synchronizer's first-to-second path, which mended the synchronizer (791.4 ps), and a move of far tree buffers, which missed the buffer that makes the skew (80.8 ps). Both were taken out again, so `make low-power` at the project's head rebuilds run 17's release.
+Run 20 (`runs/20_low_power_release.rst`) is one `make low-power` in a fresh clone of commit 63daba1 with an empty build folder. It ended after 2 h 25 min with LOW POWER TARGET PASSED: every stage within its budget, the views, own checks, gate check and comparisons passing, and SIGNOFF OPEN with the mutant draw alone open on its 'tool:' row. Runs 15 to 19 led to it. Run 15 was ended by a machine shutdown in its detailed route, and run 16 was stopped once its clock tree showed a branch made late by the gates, which the tap buffers cure. Run 17 (`runs/17_low_power_clean.rst`) reached sign-off with the same verdict but missed core_clk's skew by 0.1 ps and one synchronizer's first-to-second slack by 4.8 ps; run 19 (`runs/19_low_power_steps.rst`) mended the synchronizer, and its buffer move passed by the buffer that made the skew, whose net also fed a dummy load. Run 20's hook moves that buffer with its dummy load.
 
-The table gives each target of release 2.1 with the figure measured in run 17 (commit ade9b14, `signoff/vendace_mrl_1ghz_low_power.toml` and the own checks on the low_power_eco database), beside release 2.0's from run 14. Timing figures are at SS with 5% OCV unless stated. Figures that rest on the SRAMs' typical-only views are estimates.
+The table gives each target of release 2.1 with the figure measured in run 20 (commit 63daba1, `signoff/vendace_mrl_1ghz_low_power.toml` and the own checks on the low_power_eco database), beside release 2.0's from run 14. Timing figures are at SS with 5% OCV unless stated. Figures that rest on the SRAMs' typical-only views are estimates.
 
-| Target | Specification | Measured, run 17, release 2.1 | Release 2.0, run 14 | Check |
+| Target | Specification | Measured, run 20, release 2.1 | Release 2.0, run 14 | Check |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN: mutants alone, on its 'tool:' row | SIGNOFF PASS | `signoff run` |
 | Power | at most 95 mW at TT on the workload | 88.2 mW: macros 59.4, sequential 13.2, clock 9.0, combinational 6.7 (estimate) | 127.3 mW | `signoff` power |
 | SRAM clock gates | each of the 19 macro clock pins behind a gate of its own, test enable from `scan_en` | 19 of 19; clock-pin activity 0.254 (reorder buffer), 0.508 (request table), 0 (write buffer) | none | `make low-power-gate-check`; sign-off's power report |
 | Drop-in frame | outline, ports, pins (power pins too) and pin order of release 1.1 | `[frozen]`: 0 changes; abstract and database equal to release 1.1's | the same | `signoff` frozen; `make lef-compare`, `make frame-compare` |
-| Setup, both modes | slack at least 0 | func +47.0 ps, shift +315.3 ps at SS; +131.3 at TT, +118.9 at FF | +16.2 ps at SS | `signoff` slack |
-| Hold, both modes | slack at least 0, 10 ps uncertainty | +5.1 ps at FF, +14.3 at TT, +20.9 at SS | +5.5 ps at FF | `signoff` slack |
-| Gate enables | setup and hold met in both modes | setup at least 170.5 ps at SS, hold at least 145.4 ps at FF | n/a | `signoff` slack; `make macro-pin-timing` |
-| Hold at the SRAM inputs | at least 0 at FF | at least +5.1 ps | +5.5 ps | same |
-| core_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 317.4 ps and 80.1 ps: skew missed by 0.1 ps | 303.5 and 66.3 ps | `scripts/clock_report.tcl` |
-| core_clk skew with the SRAM clock pins | at most 80 ps | 82.2 ps: missed by 2.2 ps | 66.3 ps | same |
-| rx_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 179.5 to 183.4 ps, skew 40.3 to 44.3 ps | 179.0 to 197.9 ps, skew 41.4 to 56.8 ps | same |
-| SRAM clock pins | slew at most 60 ps (TT) | 42.4 to 45.3 ps | 42.4 to 44.9 ps | same |
-| Gray pointer bits | each under 500 ps, spread within 100 ps | worst 145.0 ps, spread at most 62.3 ps; each synchronizer samples `write_gray` | worst 132.8, spread 59.1 | `scripts/crossing_report.tcl`, `doc/crossings_low_power.rst` |
-| Synchronizer first-to-second slack | at least 70% of the capturing period | slice 0's write pointer 695.2 ps against 700: missed by 4.8 ps; the rest at least 776.3 (core), 1,087.8 (rx), 3,765.8 (ring) | 764.2 ps (core) | same |
-| SLVT share | at most 28% of cells | 4.93% (3,421 of 69,413 cells) | 6.75% | `scripts/vt_share.tcl` |
-| Utilization | 52% within 2 points | 52.33% | 52.28% | `scripts/utilization.tcl` |
+| Setup, both modes | slack at least 0 | func +52.3 ps, shift +284.2 ps at SS; +131.3 at TT, +118.9 at FF | +16.2 ps at SS | `signoff` slack |
+| Hold, both modes | slack at least 0, 10 ps uncertainty | +3.1 ps at FF, +11.7 at TT, +22.5 at SS | +5.5 ps at FF | `signoff` slack |
+| Gate enables | setup and hold met in both modes | setup at least 154.8 ps at SS, hold at least 153.5 ps at FF | n/a | `signoff` slack; `make macro-pin-timing` |
+| Hold at the SRAM inputs | at least 0 at FF | at least +3.1 ps | +5.5 ps | same |
+| core_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 320.3 ps and 69.9 ps | 303.5 and 66.3 ps | `scripts/clock_report.tcl` |
+| core_clk skew with the SRAM clock pins | at most 80 ps | 69.9 ps: the pins lie within the registers' span, -9.1 to +18.8 ps from their mean | 66.3 ps | same |
+| rx_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 179.5 to 183.2 ps, skew 40.3 to 44.5 ps | 179.0 to 197.9 ps, skew 41.4 to 56.8 ps | same |
+| SRAM clock pins | slew at most 60 ps (TT) | 42.4 to 44.9 ps | 42.4 to 44.9 ps | same |
+| Gray pointer bits | each under 500 ps, spread within 100 ps | worst 145.7 ps, spread at most 63.3 ps; each synchronizer samples `write_gray` | worst 132.8, spread 59.1 | `scripts/crossing_report.tcl`, `doc/crossings_low_power.rst` |
+| Synchronizer first-to-second slack | at least 70% of the capturing period | at least 784.7 ps against 700 (core), 1,091.5 against 875 (rx), 3,770.0 against 2,800 (ring); slice 0's write pointer 794.2 | 764.2 ps (core) | same |
+| SLVT share | at most 28% of cells | 4.98% (3,437 of 69,065 cells) | 6.75% | `scripts/vt_share.tcl` |
+| Utilization | 52% within 2 points | 52.25% | 52.28% | `scripts/utilization.tcl` |
 | Routing, DRC, LVS | M1 to M7; no error beyond a stock block's | 0 violations; `drc` and `lvs` pass | the same | `signoff` routing, drc, lvs |
-| Static IR drop | 2% per rail | 0.94% on VDD, 1.09% on VSS (estimate) | 1.54% and 1.73% | `signoff` ir |
+| Static IR drop | 2% per rail | 0.94% on VDD, 1.08% on VSS (estimate) | 1.54% and 1.73% | `signoff` ir |
 | Electrical | slew, capacitance and fanout limits | no violator in either mode at any corner | the same | `signoff` electrical |
 | Function | locked bench on RTL and both netlists; coverage 90%; mutants 26 of 30 and 14 of 20 | all twelve runs pass on RTL and both netlists with every wrapper assertion held; 99.0% lines, 97.9% branches; mutants 25 of 30 (open on a 'tool:' row) and 20 of 20 | 26 of 30 | `signoff` bench, gatesim, coverage, mutants |
 | Throughput, read latency | one completion per 4.0 cycles; read data to response at most 6 cycles | 3.59 cycles; 5 cycles | the same | bench |
 | Equivalence | final netlist equal to release 2.1's synthesis, and matching its RTL | `equiv`: 12,883 of 12,883 registers and 578 of 578 outputs proved; `rtl` passes | 12,874 registers | `signoff` equiv, rtl |
-| Run time | `make low-power` within 3 hours, each stage within its budget | 2 h 1 min (121.3 minutes); every stage within its budget | 1 h 54 min | `build/low_power/logs/stage_times.txt` |
+| Run time | `make low-power` within 3 hours, each stage within its budget | 2 h 25 min (145.5 minutes); every stage within its budget (route 66.6 of 72 minutes) | 1 h 54 min | `build/low_power/logs/stage_times.txt` |
 
-Release 2.1's hand-off views are in `build/views_low_power`, each read back; `doc/port_table_low_power.rst` and `doc/crossings_low_power.rst` give its port slacks, model arcs and crossings from run 17.
+Release 2.1's hand-off views are in `build/views_low_power`, each read back; `doc/port_table_low_power.rst` and `doc/crossings_low_power.rst` give its port slacks, model arcs and crossings from run 20.
 
 ## Release 2.0: the 1.0 GHz grade
 
