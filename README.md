@@ -208,11 +208,13 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make macro-pin-timing` | Hold at every SRAM's inputs with both clock arrivals, and the setup and hold of each SRAM clock gate's enable, at SS and FF |
 | `make signoff` | Rebuilds release 1.1 to GDS from a clean checkout and runs release 1.2's ECO on it. Release 1.1's sign-off run (`signoff run signoff/vendace_mrl.toml -D variant=eco --record`), own checks and views run beside the ECO; release 1.2's sign-off run (`signoff run signoff/vendace_mrl_counter_clear.toml --record`), own checks, `register-equiv` and views follow it. The patched synthesis and release 1.2's function checks run beside the base flow. Stage times go to `build/logs/stages.txt`, and the target fails if anything failed |
 
-CI aims at 20 minutes. On a clean checkout of commit 0e70330 with an empty
-HOME, with release 2.1's checks (`make ci-low-power`), it passed in 11.7
-minutes (700 s) on four cores (NUM_CORES=4), beside run 19's closing ECO;
-on commit 67f245b it had passed in 13.0 minutes (781 s) beside run 19's
-floorplan and placement. On commit 9df48b8 it had passed in 17.9 minutes (1,074 s) on four
+CI aims at 20 minutes. On a clean checkout of commit 63daba1, the code of
+release 2.1's run 20, with an empty HOME and release 2.1's checks (`make
+ci-low-power`), it passed in 11.2 minutes (673 s) on four cores
+(NUM_CORES=4), after run 20 had ended and with its last minute beside the
+synthesis of run 21. On commit 0e70330 it had passed in 11.7 minutes (700
+s) beside run 19's closing ECO, and on commit 67f245b in 13.0 minutes (781
+s) beside run 19's floorplan and placement. On commit 9df48b8 it had passed in 17.9 minutes (1,074 s) on four
 cores beside run 15's placement and clock tree, on a slower machine of the
 same kind. On commit a34ba75, without release
 2.1's checks, it passed in 11.3 minutes (680 s) on eight cores beside run 12's
