@@ -54,6 +54,7 @@ ci-function:
 ci-flow: ci-place
 	signoff run $(SIGNOFF) --early $(PLACED_ODB) -j 4 --out $(BUILD)/signoff/early
 	$(MAKE) check-floorplan
+	$(MAKE) check-flow-test
 
 gray:
 	tests/run_gray_pointer_test.sh

@@ -303,7 +303,7 @@ $(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.hash $(STAMP_DIR)/final.done
 # Global placement stitches the chains, so the checks read its database.
 PLACED_ODB ?= $(RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci-place check-floorplan
+.PHONY: ci-place check-floorplan check-flow-test
 # CI places without the timing- and routability-driven passes. They move cells
 # but change none of what CI checks (constraints, taps, supplies, pins, macros,
 # chains), and they take most of the time.
@@ -316,3 +316,15 @@ ci-place: $(STAMP_DIR)/floorplan.done
 check-floorplan:
 	cd $(PROJECT_ROOT) && CHECK_ODB=$(PLACED_ODB) \
 	    openroad -no_init -threads 4 -exit scripts/check_floorplan.tcl
+
+# The func check must fail once scan_en is held high, since the clock gates
+# then stop the clock to their registers, which func counts as unconstrained.
+check-flow-test:
+	@cd $(PROJECT_ROOT) && CHECK_MODE=func CHECK_EXTRA_SDC=tests/cases/func_scan_en_high.sdc \
+	    RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -no_init -threads 4 -exit scripts/check_flow.tcl > $(BUILD)/check_flow_test.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ]; then echo "CHECK FLOW TEST FAILED: func passed with scan_en held high"; exit 1; fi; \
+	grep -q "^FAIL func: [0-9]* unconstrained endpoints" $(BUILD)/check_flow_test.log \
+	    || { echo "CHECK FLOW TEST FAILED: not failed on unconstrained endpoints"; tail -5 $(BUILD)/check_flow_test.log; exit 1; }; \
+	echo "CHECK FLOW TEST PASSED: $$(grep -m1 '^FAIL func: [0-9]* unconstrained endpoints' $(BUILD)/check_flow_test.log)"

@@ -91,6 +91,12 @@ set sdc_log [utl::teeStringEnd]
 if {$read_failed} {
     fail "$mode: $sdc did not read: $read_message"
 }
+
+# Added constraints, for the check's own test
+if {[info exists ::env(CHECK_EXTRA_SDC)] && $::env(CHECK_EXTRA_SDC) ne ""} {
+    if {![require_file $::env(CHECK_EXTRA_SDC)]} { exit 1 }
+    read_sdc $::env(CHECK_EXTRA_SDC)
+}
 foreach line [split $sdc_log "\n"] {
     if {[regexp {\[WARNING STA-[0-9]+\] .*('[^']*' not found|no valid objects)} $line]} {
         fail "$mode: $line"
@@ -102,8 +108,9 @@ foreach line [split $sdc_log "\n"] {
 #
 # OpenSTA stops the clock at an ICG whose SE is held high, so in shift the
 # registers behind the clock gates show as unconstrained although sign-off
-# times them. Those endpoints alone are noted and not counted.
-# The same holds for a scan input or scan output that such a register drives.
+# times them. In shift those endpoints alone are noted and not counted, and
+# so is a scan input or scan output that such a register drives. In func
+# scan_en is held low, and every unconstrained endpoint counts.
 proc gated_register {inst} {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return 0 }
@@ -147,8 +154,11 @@ set counted  0
 foreach finding $findings {
     set objects [lrange $finding 1 end]
     if {[string match "*unconstrained endpoints*" [lindex $finding 0]]} {
-        set gated   [llength [lmap object $objects { expr {[behind_clock_gate $object] ? 1 : [continue]} }]]
-        set objects [lmap object $objects { expr {[behind_clock_gate $object] ? [continue] : $object} }]
+        set gated 0
+        if {$mode eq "shift"} {
+            set gated   [llength [lmap object $objects { expr {[behind_clock_gate $object] ? 1 : [continue]} }]]
+            set objects [lmap object $objects { expr {[behind_clock_gate $object] ? [continue] : $object} }]
+        }
         if {$gated > 0} {
             puts "NOTE $mode: $gated endpoints behind clock gates held open, not timed by OpenSTA"
         }

@@ -177,7 +177,7 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the Gray pointer test, `signoff run --only lock,design,bench,coverage,mutants` on releases 1.1 and 1.2 (release 1.2 on its patched copy), the flow through global placement with its constraint and floorplan checks, `signoff run --early` on the placed database, `make ci-grade` for release 2.0 and `make ci-low-power` for release 2.1 |
+| `make ci` | The test command, run by `.ci/run`: the Gray pointer test, `signoff run --only lock,design,bench,coverage,mutants` on releases 1.1 and 1.2 (release 1.2 on its patched copy), the flow through global placement with its constraint and floorplan checks (the constraint check fails on any unconstrained endpoint, and in shift leaves out only those behind the clock gates, which OpenSTA does not clock while scan_en is high; `make check-flow-test` shows it failing in func with scan_en held high), `signoff run --early` on the placed database, `make ci-grade` for release 2.0 and `make ci-low-power` for release 2.1 |
 | `make bench` | Builds the testbench with Verilator and runs its twelve runs |
 | `make model` | Runs the two Murphi models and their broken variants (rumur, outside CI) |
 | `make synth`, `place`, `cts`, `route`, `final` | Flow stages; each reruns when the content of its inputs changes |
