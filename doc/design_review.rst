@@ -273,7 +273,7 @@ The first round also recomputed the figures below and found them sound. The
 falling-edge slice capture holds with up to about 600 ps of rx insertion at FF.
 The marker spacing of eight frames is sufficient. The synchronizer slack is
 about 930 ps on the core and 1,070 ps on the receive clocks, against 778 and
-875 ps. The read return reaches the port at cycle 4 of 6 and the unloaded
+875 ps. The read return reaches the port at cycle 5 of 6 and the unloaded
 ingress at cycle 6 of 8. At most 192 of the 256 request-table entries are in
 use. The macros take 6,061 um2 and a 228 um east column in a core of about 121
 by 243 um. The pin counts are about 812 west, 543 east and 54 south (813 west

@@ -243,8 +243,10 @@ Port              Clock       Reset alone                                       
                               and the frame in progress is dropped.               ``lnk_ack_seq`` + 1 on the ``lnk_nak``
                                                                                   that follows lock.
 ``ring_rst_n``    ring_clk    The ring node alone is reset, and a packet in       The ring master releases it between
-                              progress is dropped.                                packets and reads back a register
-                                                                                  whose access was cut off.
+                              progress is dropped.                                packets, starts no packet before the
+                                                                                  fourth ring cycle after the release,
+                                                                                  and reads back a register whose
+                                                                                  access was cut off.
 ================  ==========  ==================================================  ==========================================
 
 5.2 Link restart

@@ -183,7 +183,7 @@ encoded as in the Vendace-MRL Specification, section 10.1.
      - core_clk
      - 0
      - row for ACT, ``{6'b0, 1'b1, column, 3'b000}`` for RDA and WRA, 0x00400
-       for PREA
+       for PREA and REF
    * - ``dfi_wrdata_en``
      - out
      - 1
@@ -384,7 +384,7 @@ including data for reads issued before a core reset, is discarded.
 
 The channel controller initializes the DRAM, sets a fixed burst length of 8 and
 completes calibration before software sets ``CTRL.TIMING_VALID``. The block
-issues only ACT, RDA, WRA, PREA and REF, and drives A12 as 0.
+issues only ACT, RDA, WRA, PREA and REF, and drives A12 as 0 in RDA and WRA.
 
 6 Register ring
 ===============
@@ -445,8 +445,9 @@ write. The ring master keeps one packet on the ring at a time and waits for the
 response, so a response cannot meet another packet. A request for this node that
 arrives while an access is in progress is dropped without a response.
 
-The first valid byte after ``ring_rst_n`` is released is taken as byte 0, so the
-ring master must release the ring reset between packets.
+The first valid byte from the fourth ring cycle after ``ring_rst_n`` rises is
+taken as byte 0, so the ring master starts no packet before it and releases the
+reset between packets.
 
 6.3 Register handshake
 ----------------------
@@ -475,7 +476,7 @@ Registers are 32 bits wide at word addresses on the ring. A write to an unknown
 or read-only address, a value outside the legal range, or a write to a timing
 register while ``CTRL.TIMING_VALID`` is 1 returns ERROR and changes nothing. So
 does a write that sets ``CTRL.TIMING_VALID`` while TRTW + WRITE_LATENCY is below
-READ_LATENCY + 2. A read of an unknown address returns ERROR with data 0. The map is given below.
+READ_LATENCY + 2. A read or write of an unknown address returns ERROR with data 0. The map is given below.
 All registers are reset by ``core_rst_n`` only.
 
 In release 1.1 the counters are read-only. From release 1.2 a counter is
@@ -725,7 +726,8 @@ free.
      - The core performs the access in one cycle without stalling traffic. A
        read returns all 32 bits from that cycle, a counter its value before
        that cycle's event. A write to REFRESH_EN applies from the next refresh
-       request.
+       request. A refresh request already pending when REFRESH_EN is cleared
+       may be served or dropped.
    * - Timing register write while ``CTRL.TIMING_VALID`` is 1
      - Refused with ERROR, and the response carries the unchanged value.
    * - Counter clear and the counter's event in one cycle (release 1.2)
@@ -739,11 +741,14 @@ free.
      - ``lnk_ready`` falls and no new ACT starts. Column commands of activated
        banks and refresh continue. The timing set may be changed once all
        admitted requests have completed, and new ACTs resume when
-       ``TIMING_VALID`` is set again.
+       ``TIMING_VALID`` is set again. A request without its ACT waits until
+       ``TIMING_VALID`` is set again, so the set can be changed only while no
+       request is outstanding.
    * - Ring request while an access is in progress
      - Dropped without a response.
    * - Core reset during a register access
-     - The access ends with status ABORTED and data 0. The registers hold
+     - The access ends with status ABORTED and data 0, or with its own status
+       and data if the core performed it before the reset. The registers hold
        their reset values. An access that arrives after the reset completes.
    * - Ring reset during a register access
      - The access is performed once or not at all, and no response is sent.

@@ -31,14 +31,14 @@ The enabled fraction of each clock pin on the workload was counted on the
 gated RTL by ``make low-power-activity`` (a counting copy of the wrappers,
 the locked bench's workload run at 1.0 ns, 24,414 core cycles).
 
-=========================================  ==========================  ========  ==============
-Macros                                     Gate enable                 Fraction  Pin power (mW)
-=========================================  ==========================  ========  ==============
-reorder buffer, 8 read clocks              head half ready (read)      0.252     8 x 0.68
-reorder buffer, 8 write clocks             ROB write of that half      0.252     8 x 0.68
-request table                              tag read or admission write 0.503     1.35
-write buffer, 2 macros                     DFI read or frame write     0.000     0
-=========================================  ==========================  ========  ==============
+=========================================  ===========================  ========  ==============
+Macros                                     Gate enable                  Fraction  Pin power (mW)
+=========================================  ===========================  ========  ==============
+reorder buffer, 8 read clocks              head half ready (read)       0.252     8 x 0.68
+reorder buffer, 8 write clocks             ROB write of that half       0.252     8 x 0.68
+request table                              tag read or admission write  0.503     1.35
+write buffer, 2 macros                     DFI read or frame write      0.000     0
+=========================================  ===========================  ========  ==============
 
 The 19 pins fall from 51.1 mW to 12.2 mW, a cut of 38.9 mW, so the estimate
 is 127.3 - 38.9 = 88.4 mW, plus the 19 gates and the ROB's two new registers

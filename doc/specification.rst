@@ -148,8 +148,9 @@ while the logic behind it is in reset.
        ``ring_out_valid`` is 0. The registers keep their values. The core ignores
        the register request level while the ring reset indication is 1, so an
        access that the core has completed is not repeated.
-     - The first valid byte after the release starts a packet. An access in the
-       first ring cycle after the release completes normally.
+     - The first valid byte from the fourth ring cycle after the release starts
+       a packet. An access that starts in the fourth ring cycle after the
+       release completes normally.
 
 The DFI interface keeps the write-data and read-enable timing of the commands it
 has issued in shift registers without reset. During a core reset they fill with
@@ -175,8 +176,10 @@ two-flop synchronizer. A side enters and leaves reset by these rules:
    the slice in reset to deskew, which drops lock.
 
 When both sides are reset together, both are initiators and each leaves once it
-has seen the other in reset. A slice whose clock has stopped keeps its read side
-in reset, so deskew cannot lock without it.
+has seen the other in reset. A write side that leaves reset before its read side
+writes on, so the first lock after the read side's release can be lost again,
+counting OVERFLOWS and LOCK_LOSSES, with a nak. A slice whose clock has stopped
+keeps its read side in reset, so deskew cannot lock without it.
 
 3 Link format
 =============
@@ -402,9 +405,10 @@ any other value is refused with ERROR, as before.
 When a frame is dropped under the gap rule and no gap is open, a gap opens and
 ``lnk_nak`` pulses for one cycle. While the gap is open, further drops give no
 nak, but ``lnk_nak`` pulses again every 1,024 core cycles (NAK_REPEAT_CYCLES)
-after the last pulse. The gap closes when a frame is accepted. A replayed frame
-that is corrupted again is therefore requested again within 1,024 cycles, and a
-duplicate does not cause a nak.
+after the last pulse. The gap closes when a frame is accepted. A repeat that
+falls due in the cycle of an acceptance is still sent, with the new
+``lnk_ack_seq``. A replayed frame that is corrupted again is therefore
+requested again within 1,024 cycles, and a duplicate does not cause a nak.
 
 When deskew gains lock while ``lnk_restart`` is 0, ``lnk_nak`` pulses and a gap
 opens, or the repeat restarts if one is open. The far side then replays from
@@ -573,11 +577,12 @@ Cycle  Stage
 1      read data input register holds bits 255:0
 2      bits 255:0 written into ROB macros 0 to 3, half 0 marked ready
 3      drain sees half 0 ready and reads it, bits 511:256 written
-4      response register drives word 0 on the port
-5      response register drives word 1 with ``rsp_last``
+4      half 0 at the register files' outputs, drain reads half 1
+5      response register drives word 0 on the port
+6      response register drives word 1 with ``rsp_last``
 =====  ==========================================================
 
-Word 0 leaves at cycle 4, within the limit of 6. Each ROB slot has a ready bit
+Word 0 leaves at cycle 5, within the limit of 6. Each ROB slot has a ready bit
 per half, so that the drain does not read a macro row in the cycle it is written. A
 bypass from the input register to the response register for the oldest slot is
 allowed. The testbench prints the run's maximum as
@@ -817,16 +822,16 @@ closed-page with auto-precharge, so each request is an ACT followed by an RDA or
 a WRA. It issues one command per core cycle, encoded as below. A burst occupies
 two DFI cycles.
 
-========  =======  =======  =======  =======  ======  =============  ==================
-Command   cs_n     act_n    ras_n    cas_n    we_n    bg, ba         address
-========  =======  =======  =======  =======  ======  =============  ==================
-deselect  1        1        1        1        1       0              0
-ACT       0        0        1        1        1       bank           row
-RDA       0        1        1        0        1       bank           column, A10 = 1
-WRA       0        1        1        0        0       bank           column, A10 = 1
-PREA      0        1        0        1        0       0              A10 = 1 (0x00400)
-REF       0        1        0        0        1       0              0
-========  =======  =======  =======  =======  ======  =============  ==================
+========  =======  =======  =======  =======  ======  =========================  =========================
+Command   cs_n     act_n    ras_n    cas_n    we_n    bg, ba                     address
+========  =======  =======  =======  =======  ======  =========================  =========================
+deselect  1        1        1        1        1       those of the last command  those of the last command
+ACT       0        0        1        1        1       bank                       row
+RDA       0        1        1        0        1       bank                       column, A10 = 1
+WRA       0        1        1        0        0       bank                       column, A10 = 1
+PREA      0        1        0        1        0       0                          A10 = 1 (0x00400)
+REF       0        1        0        0        1       0                          A10 = 1 (0x00400)
+========  =======  =======  =======  =======  ======  =========================  =========================
 
 ``dfi_rddata_en`` is 1 in cycles RDA + RL and RDA + RL + 1, counted at the DFI
 pins. ``dfi_wrdata_en`` and ``dfi_wrdata`` are driven in cycles WRA + WL and
@@ -878,7 +883,8 @@ of the pair was issued.
 1. ACT to ACT in the same bank is at least tRC, and ACT to a column command in
    the same bank at least tRCD.
 2. ACT to ACT in another bank is at least tRRD_L in the same group and tRRD_S in
-   another group. No tFAW window holds more than four ACTs.
+   another group. No tFAW window holds more than four ACTs. The scheduler also
+   keeps tRRD_L between two ACTs to one bank.
 3. Column command to column command is at least tCCD_L in the same group and
    tCCD_S in another group.
 4. RDA to WRA, in any banks, is at least tRTW. WRA to RDA is at least
@@ -891,6 +897,7 @@ of the pair was issued.
    follows a REF within tRFC. While REFRESH_EN is 1 and the scheduler has started,
    REFs are at most 2 x tREFI apart, counted from the start-up precharge-all or
    from the write that set REFRESH_EN. The scheduler requests a REF every tREFI.
+   A TREFI write applies to the interval under way.
 7. A PREA is issued only when all open banks are past ACT + tRAS, and it closes
    all banks. The next ACT is at least PREA + tRP.
 8. Read and write data follow section 10.1. The PHY returns
@@ -911,7 +918,9 @@ The timing registers can be written only while ``TIMING_VALID`` is 0. Clearing
 ``TIMING_VALID`` in traffic stops new ACTs and lowers ``lnk_ready``. The column
 commands of activated banks and refresh continue, so all banks close. The set
 must be changed only after all admitted requests have completed, and new ACTs
-resume when ``TIMING_VALID`` is set again.
+resume when ``TIMING_VALID`` is set again. A request without its ACT waits until
+``TIMING_VALID`` is set again, so the set can be changed only while no request
+is outstanding.
 
 11 Size and floorplan
 =====================
@@ -1126,14 +1135,14 @@ fed at one point of its strap reads the spreading resistance of the thin M9
 strap around that point, so each bump is taken as a 16 um pad fed along its
 own strap.
 
-===================================================  ===========  ===========
-Grid, run 04 database                                VDD drop     VSS drop
-===================================================  ===========  ===========
-M5, M6 at 5.4 um, M7 to M9 at 21.6 um, point feeds   12.2%        10.3%
-same grid, 16 um pads                                5.0%         4.5%
-M7 to M9 at 10.8 um, 16 um pads                      2.01%        2.03%
-M5, M6 at 2.7 um and M7 to M9 at 10.8 um, 16 um pads 1.58%        1.35%
-===================================================  ===========  ===========
+====================================================  ===========  ===========
+Grid, run 04 database                                 VDD drop     VSS drop
+====================================================  ===========  ===========
+M5, M6 at 5.4 um, M7 to M9 at 21.6 um, point feeds    12.2%        10.3%
+same grid, 16 um pads                                 5.0%         4.5%
+M7 to M9 at 10.8 um, 16 um pads                       2.01%        2.03%
+M5, M6 at 2.7 um and M7 to M9 at 10.8 um, 16 um pads  1.58%        1.35%
+====================================================  ===========  ===========
 
 The grid therefore has M5 and M6 straps at 2.7 um and the M7, M8 and M9 straps
 at 10.8 um, with the bumps still at 21.6 um on every second strap pair. The

@@ -79,14 +79,14 @@ The SRAM clock gates' enables are timed by sign-off with the rest and are not
 among the five worst paths of core_clk. ``make macro-pin-timing`` read them
 one corner a session on the ECO's database and extraction:
 
-==========================================  ===============  ===============
-SRAM clock gate enables                     Setup at SS      Hold at FF
-==========================================  ===============  ===============
-reorder buffer read gates (8)               +170.5 to +530.1 +156.7 to +238.9
-reorder buffer write gates (8)              +357.9 to +528.3 +145.4 to +205.6
-request table                               +212.1           +159.0
-write buffer (2)                            +478.4, +494.1   +171.9, +155.7
-==========================================  ===============  ===============
+==========================================  ================  ================
+SRAM clock gate enables                     Setup at SS       Hold at FF
+==========================================  ================  ================
+reorder buffer read gates (8)               +170.5 to +530.1  +156.7 to +238.9
+reorder buffer write gates (8)              +357.9 to +528.3  +145.4 to +205.6
+request table                               +212.1            +159.0
+write buffer (2)                            +478.4, +494.1    +171.9, +155.7
+==========================================  ================  ================
 
 Causes:
 

@@ -89,14 +89,14 @@ The SRAM clock gates' enables are timed by sign-off with the rest and are not
 among the worst paths of core_clk. ``make macro-pin-timing`` read them one
 corner a session on the ECO's database and the flow's extraction of it:
 
-==========================================  ===============  ===============
-SRAM clock gate enables                     Setup at SS      Hold at FF
-==========================================  ===============  ===============
-reorder buffer read gates (8)               +154.8 to +530.2 +153.9 to +242.1
-reorder buffer write gates (8)              +368.7 to +531.8 +153.5 to +214.2
-request table                               +202.3           +161.5
-write buffer (2)                            +473.9, +450.6   +176.2, +188.6
-==========================================  ===============  ===============
+==========================================  ================  ================
+SRAM clock gate enables                     Setup at SS       Hold at FF
+==========================================  ================  ================
+reorder buffer read gates (8)               +154.8 to +530.2  +153.9 to +242.1
+reorder buffer write gates (8)              +368.7 to +531.8  +153.5 to +214.2
+request table                               +202.3            +161.5
+write buffer (2)                            +473.9, +450.6    +176.2, +188.6
+==========================================  ================  ================
 
 Causes:
 
@@ -142,13 +142,13 @@ Each macro's clock-pin activity on the workload, from its internal power in
 sign-off's ``power/instances.tsv`` over 2.69 mW a free-running pin, is run
 17's:
 
-============================================  =========  ==========  ==========
-Macro                                         Pins       Activity    Internal
-============================================  =========  ==========  ==========
-reorder buffer, 8 register files              rclk, wclk 0.254       1.367 mW each
-request table                                 clk        0.508       1.366 mW
-write buffer, 2 macros                        clk        0.000       0
-============================================  =========  ==========  ==========
+============================================  ==========  ==========  ==============
+Macro                                         Pins        Activity    Internal
+============================================  ==========  ==========  ==============
+reorder buffer, 8 register files              rclk, wclk  0.254       1.367 mW each
+request table                                 clk         0.508       1.366 mW
+write buffer, 2 macros                        clk         0.000       0
+============================================  ==========  ==========  ==============
 
 Sign-off's IR check read 0.94% (6.56 mV) on VDD, at lane 2's high-half
 reorder-buffer SRAM, and 1.08% (7.59 mV) on VSS, at a tap buffer beside lane
