@@ -798,14 +798,19 @@ cycles of skew and depth 8 (or 2 and depth 6) is about 1.7 ns.
 9.4 Settling time
 -----------------
 
-The two flops of each synchronizer are placed adjacent on the same clock leaf,
-with nothing but a wire between them, because any delay between them subtracts
-from the settling time and the failure rate depends exponentially on that time
+The two flops of each synchronizer should stand close together, with nothing
+but a wire between them, because any delay between them subtracts from the
+settling time and the failure rate depends exponentially on that time
 (Metastability numbers, sections 1 and 21). Digital Synchronization Question,
 section 8, gives the settling time as the cycle time less the clock-to-output
 and setup times, and warns that routing between distant flops uses it up. The
 first-to-second flop slack must be at least 70% of the capturing period
-(section 12.3). No chain ends on a synchronizer's first stage, and no functional
+(section 12.3).
+
+No flow step places the two flops side by side. Release 2.1's flow bounds each
+first-to-second data path at 150 ps while it repairs timing, so that the repairs
+keep the pair close. Releases 1.1, 1.2 and 2.0 leave the pair to the placer. In
+every release the crossing report measures the slack after routing. No chain ends on a synchronizer's first stage, and no functional
 logic reads a first-stage flop.
 
 The reference documents are newsgroup threads. Their section numbers count the

@@ -30,6 +30,8 @@ What is open:
 - Release 2.1 is not signed off. Its sign-off run gives SIGNOFF OPEN with one open item, the mutant draw, on a 'tool:' row in `tb/pending`: 25 of 30 mutants caught against 26 (the control draw 20 of 20). Two survivors, a read gate's test enable stuck at 1 and a register file's read enable stuck at 1, change only the clock pin of a register file at edges where its read enable is low, so no output changes, but the check's analysis counts the gated clock pin as a change and its equivalence proof stops at its time limit. `make gate-lockstep` stands in: all twelve bench runs with each edit on every reorder-buffer register file beside an ungated twin read equal data, and the same check fails with the read gates held shut. The other three survivors are release 2.0's equivalent mutants (Vendace-MRL Design Review, section 4). The sign-off command installed now (1.6d) was tried on the row again, last in release 2.1's run 20, and left the same five survivors. The bench is locked, so no test was added: the five are listed misses.
 - Release 2.1 meets every other target in run 20, its own checks and stage budgets too. The weaknesses that are known and not mended are listed in its run record (`runs/20_low_power_release.rst`, section 7): the closing ECO ended 1.3 minutes inside its budget, and the least hold margin is +3.1 ps at an SRAM input at FF.
 - Release 1.2's 'tool:' row was not tried again in this release's work: trying it needs release 1.1's database and release 1.2's ECO rebuilt by `make signoff`, which was not run.
+- Every release carries five RTL faults found after layout, each on inputs that the specification allows: a lowered TREFI stops refresh for up to 65,536 cycles; a slice reset and a core reset a few cycles apart can leave a slice in reset until the next reset; more than 32 reads between their RDA and their data (READ_LATENCY plus the PHY's delay above 60 cycles) hang the block; deskew can refuse lock at no skew, for as long as the clocks keep their rated ratio at certain phases; and clearing REFRESH_EN while a refresh is due can merge an ACT into a REF. No release mends them yet.
+- No flow step places a synchronizer's two flops side by side. Release 2.1's flow bounds each first-to-second path at 150 ps during its repairs, and releases 1.1, 1.2 and 2.0 leave the pair to the placer. The worst first-to-second slack after routing is 912.5 ps against 778 in releases 1.1 and 1.2 (run 09), 764.2 ps against 700 in release 2.0 (run 14) and 784.7 ps against 700 in release 2.1 (run 20).
 - Release 2.0 has no open item. Its equivalence check against its own synthesis proves all 12,874 registers, so it needs no tool row. The weaknesses that are known and not mended are listed in its run record (`runs/14_grade_release.rst`, section 7).
 
 Which command rebuilds which release: `make signoff` rebuilds releases 1.1 and 1.2, `make grade` release 2.0 and `make low-power` release 2.1, each from a clean checkout. Releases 1.1, 1.2 and 2.0 need no rebuild for release 2.1: `scripts/release_inputs.sh` computes the content hash on which each of their 16 flow and ECO stages is rebuilt, and gives the same 16 hashes at commit 45ea35b (release 2.0) and at commit 63daba1 (release 2.1's run), so their databases, verdicts and figures of record stand as runs 09, 12 and 14 left them. Release 2.1's files are read only by its own targets.
