@@ -23,6 +23,7 @@ include mk/register_equiv.mk
 include mk/port_table.mk
 include mk/grade.mk
 include mk/low_power.mk
+include mk/mends.mk
 include mk/frame.mk
 include mk/ir_estimate.mk
 
@@ -38,11 +39,15 @@ include mk/ir_estimate.mk
 # made first, once.
 ci: gray
 	$(MAKE) --no-print-directory low-power-source
-	$(MAKE) -j4 ci-function ci-flow counter-clear-function ci-grade ci-low-power
+	$(MAKE) -j4 ci-function ci-flow counter-clear-function ci-grade ci-low-power ci-mends
 
 ci-low-power: stage-times-test
 	$(MAKE) --no-print-directory low-power-function
 	$(MAKE) --no-print-directory low-power-early
+
+ci-mends:
+	$(MAKE) --no-print-directory mends-bench-before
+	$(MAKE) --no-print-directory mends-bench
 
 ci-grade: lef-compare-test
 	$(MAKE) --no-print-directory grade-function

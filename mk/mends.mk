@@ -1,0 +1,70 @@
+# ==============================================================================
+# mends.mk : RTL mends and their testbench runs, before layout
+# ==============================================================================
+
+# The mends go on top of release 2.1's gated copy (patches/mends_rtl.patch),
+# and their testbench runs on top of the testbench of release 1.2's copy
+# (patches/mends_bench.patch), since the testbench files are locked. No
+# release is laid out from this copy yet. 'make mends-bench' runs every
+# testbench run on the mended copy at both core periods, and 'make
+# mends-bench-before' runs the new runs on the unmended RTL, where each must
+# fail.
+MENDS_DIR    = $(PROJECT_ROOT)/build/mends
+MENDS_RTL    = $(PROJECT_ROOT)/patches/mends_rtl.patch
+MENDS_BENCH  = $(PROJECT_ROOT)/patches/mends_bench.patch
+MENDS_RUNS   = refresh_lowered refresh_disable reset_overlap read_in_flight relock
+MENDS_PERIODS = 1.111 1.0
+
+.PHONY: mends-source mends-bench mends-bench-before
+
+# ------------------------------------------------------------------------------
+# Copies
+# ------------------------------------------------------------------------------
+
+# 'before' holds the unmended RTL with the new runs, 'after' the mended RTL.
+mends-source: low-power-source
+	@rm -rf $(MENDS_DIR)/before $(MENDS_DIR)/after
+	@for side in before after; do \
+	    mkdir -p $(MENDS_DIR)/$$side && \
+	    cp -r $(LP_DIR)/source/rtl $(CC_DIR)/source/tb $(MENDS_DIR)/$$side/ && \
+	    patch -p1 --quiet --no-backup-if-mismatch -d $(MENDS_DIR)/$$side < $(MENDS_BENCH) || exit 1; \
+	done
+	@patch -p1 --quiet --no-backup-if-mismatch -d $(MENDS_DIR)/after < $(MENDS_RTL)
+	@echo "mended copy in build/mends/after, unmended RTL with the new runs in build/mends/before"
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+mends_build = cd $(PROJECT_ROOT) && $(MAKE) --no-print-directory bench-build BUILD=$(MENDS_DIR)/$(1) \
+	    NUM_CORES=$(NUM_CORES) \
+	    RTL_FILES="$(MENDS_DIR)/$(1)/rtl/vendace_pkg.sv $$(ls $(MENDS_DIR)/$(1)/rtl/*.sv | grep -v vendace_pkg | tr '\n' ' ') \
+	    $$(ls rtl/macros/*.sv | tr '\n' ' ')" \
+	    TB_FILES="$(addprefix $(MENDS_DIR)/$(1)/,$(TB_FILES))"
+
+# A run passes on BENCH PASS as its last line with no error or assertion.
+mends_run = log=$(MENDS_DIR)/$(1)/bench/$$run.$$period.log; \
+	$(MENDS_DIR)/$(1)/bench/$(BENCH_TOP) +test=$$run +period_ns=$$period > $$log 2>&1; \
+	if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+	   && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then passed=1; else passed=0; fi
+
+mends-bench: mends-source
+	@$(call mends_build,after)
+	@failed=; for run in $(BENCH_RUNS) $(MENDS_RUNS); do for period in $(MENDS_PERIODS); do \
+	    $(call mends_run,after); \
+	    if [ $$passed = 1 ]; then echo "PASS $$run at $$period ns"; \
+	    else echo "FAIL $$run at $$period ns: $$(grep -h -m1 -e ERROR -e 'BENCH FAIL' -e '%Error' $$log)"; \
+	         failed="$$failed $$run/$$period"; fi; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "MENDS BENCH FAILED:$$failed"; exit 1; fi; \
+	echo "MENDS BENCH PASSED"
+
+mends-bench-before: mends-source
+	@$(call mends_build,before)
+	@passing=; for run in $(MENDS_RUNS); do for period in $(MENDS_PERIODS); do \
+	    $(call mends_run,before); \
+	    if [ $$passed = 1 ]; then echo "PASSED on the unmended RTL: $$run at $$period ns"; passing="$$passing $$run/$$period"; \
+	    else echo "fails as it must: $$run at $$period ns: $$(grep -h -m1 -e ERROR -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log)"; fi; \
+	done; done; \
+	if [ -n "$$passing" ]; then echo "MENDS BEFORE TEST FAILED:$$passing"; exit 1; fi; \
+	echo "MENDS BEFORE TEST PASSED: every new run fails on the unmended RTL"

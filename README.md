@@ -30,7 +30,7 @@ What is open:
 - Release 2.1 is not signed off. Its sign-off run gives SIGNOFF OPEN with one open item, the mutant draw, on a 'tool:' row in `tb/pending`: 25 of 30 mutants caught against 26 (the control draw 20 of 20). Two survivors, a read gate's test enable stuck at 1 and a register file's read enable stuck at 1, change only the clock pin of a register file at edges where its read enable is low, so no output changes, but the check's analysis counts the gated clock pin as a change and its equivalence proof stops at its time limit. `make gate-lockstep` stands in: all twelve bench runs with each edit on every reorder-buffer register file beside an ungated twin read equal data, and the same check fails with the read gates held shut. The other three survivors are release 2.0's equivalent mutants (Vendace-MRL Design Review, section 4). The sign-off command installed now (1.6d) was tried on the row again, last in release 2.1's run 20, and left the same five survivors. The bench is locked, so no test was added: the five are listed misses.
 - Release 2.1 meets every other target in run 20, its own checks and stage budgets too. The weaknesses that are known and not mended are listed in its run record (`runs/20_low_power_release.rst`, section 7): the closing ECO ended 1.3 minutes inside its budget, and the least hold margin is +3.1 ps at an SRAM input at FF.
 - Release 1.2's 'tool:' row was not tried again in this release's work: trying it needs release 1.1's database and release 1.2's ECO rebuilt by `make signoff`, which was not run.
-- Every release carries five RTL faults found after layout, each on inputs that the specification allows: a lowered TREFI stops refresh for up to 65,536 cycles; a slice reset and a core reset a few cycles apart can leave a slice in reset until the next reset; more than 32 reads between their RDA and their data (READ_LATENCY plus the PHY's delay above 60 cycles) hang the block; deskew can refuse lock at no skew, for as long as the clocks keep their rated ratio at certain phases; and clearing REFRESH_EN while a refresh is due can merge an ACT into a REF. No release mends them yet.
+- Every release carries five RTL faults found after layout, each on inputs that the specification allows: a lowered TREFI stops refresh for up to 65,536 cycles; a slice reset and a core reset a few cycles apart can leave a slice in reset until the next reset; more than 32 reads between their RDA and their data (READ_LATENCY plus the PHY's delay above 60 cycles) hang the block; deskew can refuse lock at no skew, for as long as the clocks keep their rated ratio at certain phases; and clearing REFRESH_EN while a refresh is due can merge an ACT into a REF. No release mends them yet. The mends are in `patches/mends_rtl.patch`, on top of release 2.1's copy, with a testbench run for each fault in `patches/mends_bench.patch` (refresh_lowered, refresh_disable, reset_overlap, read_in_flight and relock), since the testbench files are locked. `make mends-bench` passes all seventeen runs on the mended copy at 1.111 and 1.0 ns with the figures unchanged (3.59 cycles a completion, read data to response in 5 cycles), and `make mends-bench-before` shows each new run failing on the unmended RTL; CI runs both. The mended copy has not been synthesized, laid out or signed off, so no timing, area or equivalence figure is given for it, and the Specification takes the new rules (the read FIFO's 34 entries, the reset handshake's count from entry into reset in either role, the refusal rule of deskew) when a release is laid out from it. Known gaps of the mends: a slice reset followed by a core reset a few cycles later costs one overflow before the relock (Specification, section 2.5), skews of 5 to 7 lane cycles were not run against the new refusal rule, and the REFRESH_EN run meets the faulty cycle in 4 of its 48 attempts at each period.
 - No flow step places a synchronizer's two flops side by side. Release 2.1's flow bounds each first-to-second path at 150 ps during its repairs, and releases 1.1, 1.2 and 2.0 leave the pair to the placer. The worst first-to-second slack after routing is 912.5 ps against 778 in releases 1.1 and 1.2 (run 09), 764.2 ps against 700 in release 2.0 (run 14) and 784.7 ps against 700 in release 2.1 (run 20).
 - Release 2.0 has no open item. Its equivalence check against its own synthesis proves all 12,874 registers, so it needs no tool row. The weaknesses that are known and not mended are listed in its run record (`runs/14_grade_release.rst`, section 7).
 
@@ -179,7 +179,7 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the Gray pointer test, `signoff run --only lock,design,bench,coverage,mutants` on releases 1.1 and 1.2 (release 1.2 on its patched copy), the flow through global placement with its constraint and floorplan checks (the constraint check fails on any unconstrained endpoint, and in shift leaves out only those behind the clock gates, which OpenSTA does not clock while scan_en is high; `make check-flow-test` shows it failing in func with scan_en held high), `signoff run --early` on the placed database, `make ci-grade` for release 2.0 and `make ci-low-power` for release 2.1 |
+| `make ci` | The test command, run by `.ci/run`: the Gray pointer test, `signoff run --only lock,design,bench,coverage,mutants` on releases 1.1 and 1.2 (release 1.2 on its patched copy), the flow through global placement with its constraint and floorplan checks (the constraint check fails on any unconstrained endpoint, and in shift leaves out only those behind the clock gates, which OpenSTA does not clock while scan_en is high; `make check-flow-test` shows it failing in func with scan_en held high), `signoff run --early` on the placed database, `make ci-grade` for release 2.0, `make ci-low-power` for release 2.1 and `make ci-mends` for the RTL mends |
 | `make bench` | Builds the testbench with Verilator and runs its twelve runs |
 | `make model` | Runs the two Murphi models and their broken variants (rumur, outside CI) |
 | `make synth`, `place`, `cts`, `route`, `final` | Flow stages; each reruns when the content of its inputs changes |
@@ -207,6 +207,7 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make low-power-assertion-test` | Builds the bench on two edited copies of the gated RTL (a write gate held shut, the ROB head's ready register blind to writes) and requires each assertion to fire |
 | `make gate-lockstep` | Runs all twelve bench runs with every ROB register file beside an ungated twin, as designed, with the read gates held open, with ren_in held high, and with the read gates held shut (which must disagree) |
 | `make low-power-activity` | Each SRAM clock pin's enabled fraction on the workload and its clock-pin power after gating |
+| `make mends-bench`, `mends-bench-before` | The RTL mends and their runs (`patches/mends_rtl.patch`, `patches/mends_bench.patch`) on release 2.1's copy: every testbench run on the mended copy at both core periods, and the new runs on the unmended RTL, where each must fail |
 | `make macro-pin-timing` | Hold at every SRAM's inputs with both clock arrivals, and the setup and hold of each SRAM clock gate's enable, at SS and FF |
 | `make signoff` | Rebuilds release 1.1 to GDS from a clean checkout and runs release 1.2's ECO on it. Release 1.1's sign-off run (`signoff run signoff/vendace_mrl.toml -D variant=eco --record`), own checks and views run beside the ECO; release 1.2's sign-off run (`signoff run signoff/vendace_mrl_counter_clear.toml --record`), own checks, `register-equiv` and views follow it. The patched synthesis and release 1.2's function checks run beside the base flow. Stage times go to `build/logs/stages.txt`, and the target fails if anything failed |
 
