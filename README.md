@@ -34,7 +34,7 @@ What is open:
 - No flow step places a synchronizer's two flops side by side. Release 2.1's flow bounds each first-to-second path at 150 ps during its repairs, and releases 1.1, 1.2 and 2.0 leave the pair to the placer. The worst first-to-second slack after routing is 912.5 ps against 778 in releases 1.1 and 1.2 (run 09), 764.2 ps against 700 in release 2.0 (run 14) and 784.7 ps against 700 in release 2.1 (run 20).
 - Release 2.0 has no open item. Its equivalence check against its own synthesis proves all 12,874 registers, so it needs no tool row. The weaknesses that are known and not mended are listed in its run record (`runs/14_grade_release.rst`, section 7).
 
-Which command rebuilds which release: `make signoff` rebuilds releases 1.1 and 1.2, `make grade` release 2.0 and `make low-power` release 2.1, each from a clean checkout. Releases 1.1, 1.2 and 2.0 need no rebuild for release 2.1: `scripts/release_inputs.sh` computes the content hash on which each of their 16 flow and ECO stages is rebuilt, and gives the same 16 hashes at commit 45ea35b (release 2.0) and at commit 63daba1 (release 2.1's run), so their databases, verdicts and figures of record stand as runs 09, 12 and 14 left them. Release 2.1's files are read only by its own targets.
+Which command rebuilds which release: `make signoff` rebuilds releases 1.1 and 1.2, `make grade` release 2.0 and `make low-power` release 2.1, each from a clean checkout. Releases 1.1, 1.2 and 2.0 need no rebuild for release 2.1: `scripts/release_inputs.sh` computes the content hash on which each of their 16 flow and ECO stages is rebuilt, and gives the same 16 hashes at commit 45ea35b (release 2.0), at commit 63daba1 (release 2.1's run) and at commit 25ca178, so their databases, verdicts and figures of record stand as runs 09, 12 and 14 left them. Release 2.1's files are read only by its own targets.
 
 Release 1.1 stays as it was signed off in run 08, and release 1.2 as it was made in run 09: `make signoff` rebuilds both from the unchanged RTL, bench, model and flow. Run 12 (`runs/12_release_rebuild.rst`) ran it from a fresh clone of commit 638d3eb, which holds the grade's changes to the shared flow (each behind a setting that only the grade's targets give): both verdicts came out again, and the 32 figures of record of the two releases equal run 09's row for row. Release 1.0 was run 06's database, which was not signed off.
 
@@ -211,11 +211,13 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make macro-pin-timing` | Hold at every SRAM's inputs with both clock arrivals, and the setup and hold of each SRAM clock gate's enable, at SS and FF |
 | `make signoff` | Rebuilds release 1.1 to GDS from a clean checkout and runs release 1.2's ECO on it. Release 1.1's sign-off run (`signoff run signoff/vendace_mrl.toml -D variant=eco --record`), own checks and views run beside the ECO; release 1.2's sign-off run (`signoff run signoff/vendace_mrl_counter_clear.toml --record`), own checks, `register-equiv` and views follow it. The patched synthesis and release 1.2's function checks run beside the base flow. Stage times go to `build/logs/stages.txt`, and the target fails if anything failed |
 
-CI aims at 20 minutes. On a clean checkout of commit 63daba1, the code of
-release 2.1's run 20, with an empty HOME and release 2.1's checks (`make
-ci-low-power`), it passed in 11.2 minutes (673 s) on four cores
-(NUM_CORES=4), after run 20 had ended and with its last minute beside the
-synthesis of run 21. On commit 0e70330 it had passed in 11.7 minutes (700
+CI aims at 20 minutes. On a clean checkout of commit 25ca178 with an empty
+HOME, with the check of the flow's constraints shown failing in func (`make
+check-flow-test`) and the RTL mends' runs (`make ci-mends`), it passed in
+16.1 minutes (964 s) on four cores (NUM_CORES=4), beside the detailed route
+of run 21, eight threads. On commit 63daba1, the code of release 2.1's run
+20, without those two, it passed in 11.2 minutes (673 s), almost alone on
+the machine, so the two add about five minutes at most. On commit 0e70330 it had passed in 11.7 minutes (700
 s) beside run 19's closing ECO, and on commit 67f245b in 13.0 minutes (781
 s) beside run 19's floorplan and placement. On commit 9df48b8 it had passed in 17.9 minutes (1,074 s) on four
 cores beside run 15's placement and clock tree, on a slower machine of the
@@ -224,8 +226,7 @@ same kind. On commit a34ba75, without release
 detailed route. The two runs shared the machine differently, so the added
 time is not measured apart; release 2.1's function checks alone (lock,
 design, bench, coverage and mutants at six jobs) took 7.5 minutes beside a
-clock-tree run of eight threads. Later commits change only documents, records and
-generated pictures and tables. The function checks of every release and the
+clock-tree run of eight threads. Later commits change only documents and records. The function checks of every release and the
 flow through global placement run side by side. CI places without the
 timing- and routability-driven passes.
 
