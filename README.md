@@ -217,7 +217,8 @@ check-flow-test`) and the RTL mends' runs (`make ci-mends`), it passed in
 16.1 minutes (964 s) on four cores (NUM_CORES=4), beside the detailed route
 of run 21, eight threads. On commit 63daba1, the code of release 2.1's run
 20, without those two, it passed in 11.2 minutes (673 s), almost alone on
-the machine, so the two add about five minutes at most. On commit 0e70330 it had passed in 11.7 minutes (700
+the machine. The two runs shared the machine differently, so the time that
+the two checks add is not measured apart. On commit 0e70330 it had passed in 11.7 minutes (700
 s) beside run 19's closing ECO, and on commit 67f245b in 13.0 minutes (781
 s) beside run 19's floorplan and placement. On commit 9df48b8 it had passed in 17.9 minutes (1,074 s) on four
 cores beside run 15's placement and clock tree, on a slower machine of the
