@@ -33,6 +33,7 @@ Run                    Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Over
 18 make low-power      stopped, place      n/a       n/a         n/a        n/a       n/a    n/a
 19 make low-power      final, GDS          n/a       n/a         n/a        0         0      n/a
 20 make low-power      sign-off OPEN, ECO  +52.3     0           +3.1       0         0      16,321
+21 make signoff        stopped, ECO        n/a       n/a         n/a        n/a       n/a    n/a
 =====================  ==================  ========  ==========  =========  ========  =====  ==========
 
 Run 01 timed ideal clocks. Run 02 was stopped during hold repair, with its
@@ -99,6 +100,11 @@ with only the mutant draw open on its 'tool:' row, every own check and
 stage budget met (core_clk skew 69.9 ps, slice 0's synchronizer 794.2 ps)
 and LOW POWER TARGET PASSED; it is listed with sign-off's figures on the
 low_power_eco variant. Release 2.1 is run 20's database.
+
+Run 21 is one ``make signoff`` from a fresh clone of commit 63daba1, run to
+try release 1.2's equivalence row again with signoff 1.6d. It was stopped
+after release 1.2's counter clear ECO, once ``equiv`` had left the same 32
+CRC state registers undecided; its sign-off runs did not finish.
 
 ``runs/signoff.csv`` holds the figures of record, written by
 ``signoff run --record``: release 1.1's rows under ``vendace_mrl`` and release

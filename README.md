@@ -26,10 +26,9 @@ The picture shows release 2.1, the grade with its SRAM clocks gated: the final d
 
 What is open:
 
-- Release 1.2 is not signed off. Its one open item, listed in `tb/pending` with a reason that starts with 'tool:', is a limit of the sign-off command's equivalence check: `equiv` leaves the 32 next states of the CRC state register `u_frame_check.crc_state` undecided between the patched synthesis and the ECO's netlist. The resynthesis maps the CRC's XOR network differently from release 1.1's, and the check's SAT sweep does not decide two unlike XOR trees of 544 inputs. It proves the other 12,842 registers. The project's own `make register-equiv` stands in for the 32: it builds both netlists' cones of those registers back to registers and ports, and proves them equal by BDD (ABC's `collapse`) in about 10 seconds. It failed, as it must, on a copy of the netlist with one XOR2 of the CRC swapped for an XNOR2. Run 12 tried the row again with the sign-off command installed now, and `equiv` left the same 32 next states undecided, so the row stays.
+- Release 1.2 is not signed off. Its one open item, listed in `tb/pending` with a reason that starts with 'tool:', is a limit of the sign-off command's equivalence check: `equiv` leaves the 32 next states of the CRC state register `u_frame_check.crc_state` undecided between the patched synthesis and the ECO's netlist. The resynthesis maps the CRC's XOR network differently from release 1.1's, and the check's SAT sweep does not decide two unlike XOR trees of 544 inputs. It proves the other 12,842 registers. The project's own `make register-equiv` stands in for the 32: it builds both netlists' cones of those registers back to registers and ports, and proves them equal by BDD (ABC's `collapse`) in about 10 seconds. It failed, as it must, on a copy of the netlist with one XOR2 of the CRC swapped for an XNOR2. Run 12 tried the row again, and so did run 21 with signoff 1.6d (`runs/21_release_1_2_equiv.rst`): `equiv` left the same 32 next states undecided, so the row stays.
 - Release 2.1 is not signed off. Its sign-off run gives SIGNOFF OPEN with one open item, the mutant draw, on a 'tool:' row in `tb/pending`: 25 of 30 mutants caught against 26 (the control draw 20 of 20). Two survivors, a read gate's test enable stuck at 1 and a register file's read enable stuck at 1, change only the clock pin of a register file at edges where its read enable is low, so no output changes, but the check's analysis counts the gated clock pin as a change and its equivalence proof stops at its time limit. `make gate-lockstep` stands in: all twelve bench runs with each edit on every reorder-buffer register file beside an ungated twin read equal data, and the same check fails with the read gates held shut. The other three survivors are release 2.0's equivalent mutants (Vendace-MRL Design Review, section 4). The sign-off command installed now (1.6d) was tried on the row again, last in release 2.1's run 20, and left the same five survivors. The bench is locked, so no test was added: the five are listed misses.
 - Release 2.1 meets every other target in run 20, its own checks and stage budgets too. The weaknesses that are known and not mended are listed in its run record (`runs/20_low_power_release.rst`, section 7): the closing ECO ended 1.3 minutes inside its budget, and the least hold margin is +3.1 ps at an SRAM input at FF.
-- Release 1.2's 'tool:' row was not tried again in this release's work: trying it needs release 1.1's database and release 1.2's ECO rebuilt by `make signoff`, which was not run.
 - Every release carries five RTL faults found after layout, each on inputs that the specification allows: a lowered TREFI stops refresh for up to 65,536 cycles; a slice reset and a core reset a few cycles apart can leave a slice in reset until the next reset; more than 32 reads between their RDA and their data (READ_LATENCY plus the PHY's delay above 60 cycles) hang the block; deskew can refuse lock at no skew, for as long as the clocks keep their rated ratio at certain phases; and clearing REFRESH_EN while a refresh is due can merge an ACT into a REF. No release mends them yet. The mends are in `patches/mends_rtl.patch`, on top of release 2.1's copy, with a testbench run for each fault in `patches/mends_bench.patch` (refresh_lowered, refresh_disable, reset_overlap, read_in_flight and relock), since the testbench files are locked. `make mends-bench` passes all seventeen runs on the mended copy at 1.111 and 1.0 ns with the figures unchanged (3.59 cycles a completion, read data to response in 5 cycles), and `make mends-bench-before` shows each new run failing on the unmended RTL; CI runs both. The mended copy has not been synthesized, laid out or signed off, so no timing, area or equivalence figure is given for it, and the Specification takes the new rules (the read FIFO's 34 entries, the reset handshake's count from entry into reset in either role, the refusal rule of deskew) when a release is laid out from it. Known gaps of the mends: a slice reset followed by a core reset a few cycles later costs one overflow before the relock (Specification, section 2.5), skews of 5 to 7 lane cycles were not run against the new refusal rule, and the REFRESH_EN run meets the faulty cycle in 4 of its 48 attempts at each period.
 - No flow step places a synchronizer's two flops side by side. Release 2.1's flow bounds each first-to-second path at 150 ps during its repairs, and releases 1.1, 1.2 and 2.0 leave the pair to the placer. The worst first-to-second slack after routing is 912.5 ps against 778 in releases 1.1 and 1.2 (run 09), 764.2 ps against 700 in release 2.0 (run 14) and 784.7 ps against 700 in release 2.1 (run 20).
 - Release 2.0 has no open item. Its equivalence check against its own synthesis proves all 12,874 registers, so it needs no tool row. The weaknesses that are known and not mended are listed in its run record (`runs/14_grade_release.rst`, section 7).
