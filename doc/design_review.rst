@@ -722,7 +722,7 @@ open.
      - The gate check at the clock-tree stage and on the final database;
        make low-power-gate-check-test on release 2.0's clock-tree database;
        equiv and power in the sign-off run.
-     - Passes in run 20: the gate check at the clock tree and on the final database (19 of 19); it failed on release 2.0's clock-tree database on all 19 pins (run 17's session); equiv proved in full; power 88.2 mW
+     - Passes in run 20: the gate check at the clock tree and on the final database (19 of 19); it failed on release 2.0's clock-tree database on all 19 pins (shown at the time of run 17); equiv proved in full; power 88.2 mW
    * - P2
      - Gates at the present tap add 35 to 45 ps at SS before the macro pins,
        against 13.7 ps of skew margin and +5.5 ps of hold at FF.
@@ -752,7 +752,7 @@ open.
        twin in all twelve runs.
      - The locked bench on the RTL and both netlists; the assertion test;
        the lockstep check.
-     - Passes in run 20: all twelve runs on the RTL and both netlists with every assertion held. The assertion test and the lockstep check read the RTL, unchanged since run 17's session, where they passed (the lockstep check failing with the read gates held shut); they were not run again
+     - Passes in run 20: all twelve runs on the RTL and both netlists with every assertion held. The assertion test and the lockstep check read the RTL, unchanged since they passed at the time of run 17 (the lockstep check failing with the read gates held shut); they were not run again
    * - R1
      - The plan took the gate's enable setup as 20 ps and left out OCV. The
        ICGx1 enable setup at SS is 55 to 86 ps, and the request table's

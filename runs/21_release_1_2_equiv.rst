@@ -32,8 +32,7 @@ as it is, and ``make register-equiv`` still stands in for the 32.
 3. Not done
 ===========
 
-The run was stopped at 00:20, once the equivalence result was read, so that
-the session's work could land: release 1.1's sign-off run, its views and own
+The run was stopped at 00:20, once the equivalence result was read: release 1.1's sign-off run, its views and own
 checks, release 1.2's sign-off run and its own checks did not finish, and no
 figure of either release was recorded. Their databases were not compared
 with run 12's.
