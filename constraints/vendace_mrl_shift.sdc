@@ -147,8 +147,10 @@ proc registers_named {pattern {except ""}} {
 # shift, because all six clocks share one waveform here and would otherwise be
 # timed as one domain.
 
-# Gray write pointers into the core. Each bit is held to 500 ps at its first
-# synchronizer flop, which keeps the bit-to-bit spread inside 100 ps.
+# Gray write pointers into the core. Each bit's data path to its first
+# synchronizer flop is held to 500 ps, as in func. The bound is on each bit
+# alone and does not hold the bit-to-bit spread to any smaller figure; the
+# crossing report measures the spread after routing.
 set lane_clocks [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
 set gray_first  [registers_named *u_sync_write_pointer*stage1*]
 set_max_delay 500 -ignore_clock_latency -from $lane_clocks -to $gray_first

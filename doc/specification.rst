@@ -165,9 +165,10 @@ Each elastic buffer has a write side W in rx_clkK and a read side R in core_clk.
 Each side drives an "in reset" level that crosses to the other side through a
 two-flop synchronizer. A side enters and leaves reset by these rules:
 
-1. A side whose local reset asserts enters reset as initiator. It leaves when its
-   reset is released and it has seen the other side's level high since it
-   entered.
+1. A side whose local reset asserts enters reset as initiator, also when it is
+   already in reset as follower. It leaves when its reset is released and it
+   has seen the other side's level high since it entered reset, in either
+   role.
 2. A side in normal operation that sees a rising edge of the other side's
    synchronized level enters reset as follower. It leaves when the other side's
    synchronized level is low again and its local reset is released.
@@ -301,13 +302,21 @@ tolerated skew is smaller and set by the buffer depth (section 4.2).
 4.2 Lock
 --------
 
-While unlocked, deskew searches. It pops and discards the head word of each
-slice whose head carries no marker and holds a slice whose head carries one. When
-all four heads carry a marker, deskew compares the slices' occupancies. If the
-largest exceeds the smallest by at most EB_DEPTH minus 4 words, it locks and
-from then on pops all four slices together, starting with the marker words as
-word 0. Otherwise it counts ``LOCK_REFUSED``, discards the four marker words and
-searches again.
+While unlocked, deskew first drains every buffer to one word or less, then
+searches. A marker that reaches its head in the cycle in which the drain ends
+is kept. Searching, it pops and discards the head word of each slice whose head
+carries no marker and holds a slice whose head carries one, unless that slice
+has overflowed or the slices' occupancies already differ by more than EB_DEPTH
+minus 4 words, when the marker is discarded too. When all four heads carry a
+marker and the largest occupancy exceeds the smallest by at most EB_DEPTH minus
+4 words, it locks and from then on pops all four slices together, starting with
+the marker words as word 0.
+
+A lock is refused when every slice has shown a marker at its head within one
+window of 12 core cycles, held or discarded, and deskew has not locked. The
+window opens at the first marker that any slice shows and closes 12 cycles
+later; a slice in reset shows none. At a refusal deskew counts
+``LOCK_REFUSED`` once, discards every head word, drains and searches again.
 
 EB_DEPTH is 6 in this design. Depths of 6 to 8 were accepted, and the trial
 synthesis at 8 came to 64,198 cells against a planned 50,000 with tree and
@@ -497,8 +506,8 @@ Each unit is one module in one file. The units are listed below.
        refresh and precharge-all, one command a cycle
    * - ``dfi_interface``
      - core_clk
-     - command, write-data and read-enable timing, in-flight read FIFO,
-       registered ports
+     - command, write-data and read-enable timing, in-flight read FIFO of 34
+       entries, registered ports
    * - ``write_buffer``
      - core_clk
      - two macros, free list of 64 slots, beat credits
@@ -708,7 +717,8 @@ on metastability require. The crossings and their SDC bounds are listed below.
    * - elastic-buffer write pointer, 4-bit Gray (per slice)
      - rx_clkK to core_clk
      - two-flop synchronizer
-     - 0.5 ns, bit-to-bit spread 100 ps
+     - 0.5 ns a bit; the bit-to-bit spread of at most 100 ps has no SDC
+       bound and is measured after routing
    * - elastic-buffer entries, 129 bits each
      - rx_clkK to core_clk
      - read only after the synchronized write pointer shows them
@@ -902,13 +912,19 @@ of the pair was issued.
    follows a REF within tRFC. While REFRESH_EN is 1 and the scheduler has started,
    REFs are at most 2 x tREFI apart, counted from the start-up precharge-all or
    from the write that set REFRESH_EN. The scheduler requests a REF every tREFI.
-   A TREFI write applies to the interval under way.
+   A TREFI write applies to the interval under way: when more than the new
+   tREFI has already passed, the REF is requested at once. A refresh request
+   that is pending when REFRESH_EN clears stays pending, and no ACT is picked,
+   until its REF issues.
 7. A PREA is issued only when all open banks are past ACT + tRAS, and it closes
    all banks. The next ACT is at least PREA + tRP.
 8. Read and write data follow section 10.1. The PHY returns
    ``dfi_rddata_valid`` on two consecutive cycles, a fixed delay of 1 to 32
    cycles after ``dfi_rddata_en``, bits 255:0 first. Reads return in issue
-   order.
+   order. The DFI interface keeps each read in its in-flight FIFO from its
+   RDA until its second data word is taken, READ_LATENCY plus the PHY's delay
+   plus 3 cycles at most, which is 66 cycles at the extremes and 33 reads at
+   one RDA every two cycles (tCCD_S of 2). The FIFO holds 34.
 
 10.4 Start-up and TIMING_VALID
 ------------------------------
@@ -1212,7 +1228,9 @@ core and 1,060 ps on the receive clocks. The measured slack per crossing is to b
 measured.
 
 The Gray pointer bits must reach their first synchronizer flops within 500 ps,
-with a bit-to-bit spread within 100 ps. The pointer register is placed on the
+with a bit-to-bit spread within 100 ps. The constraints bound each bit at
+500 ps; the spread is measured by the crossing report after routing. The
+pointer register is placed on the
 east side of its slice, next to the synchronizer.
 
 13 Test

@@ -1,17 +1,22 @@
 # ==============================================================================
-# low_power.mk : release 2.1, the grade with gated SRAM clocks
+# low_power.mk : release 2.2, the grade with gated SRAM clocks
 # ==============================================================================
 
-# Release 2.1 is release 2.0's function with each SRAM clock pin behind its
-# own clock gate. Its sources are release 1.2's patched copy with a patch of
-# their own on top, synthesized and laid out in a flow variant of its own
-# with its own SRAM clock hooks, so releases 1.1, 1.2 and 2.0 keep their
-# inputs. 'make low-power' takes it from an empty build folder to the
-# signed-off database, its views and own checks.
+# Release 2.2 is release 2.0's function with each SRAM clock pin behind its
+# own clock gate, and with the RTL mends. Its sources are release 1.2's
+# patched copy with two patches of their own on top, synthesized and laid
+# out in a flow variant of its own with its own SRAM clock hooks, so
+# releases 1.1, 1.2 and 2.0 keep their inputs. 'make low-power' takes it
+# from an empty build folder to the signed-off database, its views and own
+# checks. Release 2.1, the same flow without the mends, is 'make low-power'
+# at commit 63daba1.
 LP             = low_power
 LP_DIR         = $(PROJECT_ROOT)/build/$(LP)
 LP_SOURCE      = build/$(LP)/source
 LP_PATCH       = $(PROJECT_ROOT)/patches/$(LP).patch
+LP_MENDS       = $(PROJECT_ROOT)/patches/mends_rtl.patch
+LP_MENDS_BENCH = $(PROJECT_ROOT)/patches/mends_bench.patch
+LP_MENDS_RUNS  = refresh_lowered refresh_disable reset_overlap read_in_flight relock
 LP_CONFIG      = $(PROJECT_ROOT)/flow/config_1ghz_$(LP).mk
 LP_LIMITS      = $(PROJECT_ROOT)/signoff/vendace_mrl_1ghz_$(LP).limits.toml
 LP_SIGNOFF     = signoff/vendace_mrl_1ghz_$(LP).toml
@@ -37,21 +42,28 @@ LP_ORFS = $(MAKE) -j1 --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makef
 # Sources
 # ------------------------------------------------------------------------------
 
-# The gated copy is release 1.2's patched RTL with patches/low_power.patch on
-# top. The bench, model and cases stay those of release 1.2's copy. The
-# design description names the gated RTL and core_clk at the grade's period,
-# and the functional constraints come from release 2.1's limits. Each file is
-# replaced only when its content changes.
+# The gated copy is release 1.2's patched RTL with patches/low_power.patch
+# and the RTL mends (patches/mends_rtl.patch) on top. Its testbench is
+# release 1.2's copy with the mends' runs (patches/mends_bench.patch), since
+# the testbench files are locked; the model and cases stay those of release
+# 1.2's copy. The design description names the gated RTL, the testbench copy
+# and core_clk at the grade's period, and keeps the twelve runs of release
+# 1.2's copy, since sign-off takes at most twelve; the mends' runs are 'make
+# mends-bench'. The functional constraints come from the low-power limits.
+# Each file is replaced only when its content changes.
 low-power-source: counter-clear-source
 	@rm -rf $(LP_DIR)/source.new.$(SOURCE_TAG) && mkdir -p $(LP_DIR)/source.new.$(SOURCE_TAG) $(LP_DIR)/constraints
-	@cp -r $(CC_DIR)/source/rtl $(LP_DIR)/source.new.$(SOURCE_TAG)/
-	@patch -p1 --quiet --no-backup-if-mismatch -d $(LP_DIR)/source.new.$(SOURCE_TAG) < $(LP_PATCH)
+	@cp -r $(CC_DIR)/source/rtl $(CC_DIR)/source/tb $(LP_DIR)/source.new.$(SOURCE_TAG)/
+	@for change in $(LP_PATCH) $(LP_MENDS) $(LP_MENDS_BENCH); do \
+	    patch -p1 --quiet --no-backup-if-mismatch -d $(LP_DIR)/source.new.$(SOURCE_TAG) < $$change || exit 1; \
+	done
 	@if diff -r -q $(LP_DIR)/source.new.$(SOURCE_TAG) $(LP_DIR)/source > /dev/null 2>&1; then \
 	    rm -rf $(LP_DIR)/source.new.$(SOURCE_TAG); \
 	else \
 	    rm -rf $(LP_DIR)/source && mv $(LP_DIR)/source.new.$(SOURCE_TAG) $(LP_DIR)/source && echo "gated copy in $(LP_SOURCE)"; \
 	fi
-	@sed 's|"$(CC_SOURCE)/rtl/|"$(LP_SOURCE)/rtl/|' $(CC_DIR)/source/design.json > $(LP_DESIGN).rtl
+	@sed -e 's|"$(CC_SOURCE)/rtl/|"$(LP_SOURCE)/rtl/|' -e 's|"$(CC_SOURCE)/tb/|"$(LP_SOURCE)/tb/|' \
+	    $(CC_DIR)/source/design.json > $(LP_DESIGN).rtl
 	@python3 $(PROJECT_ROOT)/scripts/grade_design.py $(LP_DESIGN).rtl $(LP_LIMITS) $(LP_DESIGN).new
 	@rm $(LP_DESIGN).rtl
 	@if cmp -s $(LP_DESIGN).new $(LP_DESIGN); then rm $(LP_DESIGN).new; else mv $(LP_DESIGN).new $(LP_DESIGN); fi
@@ -82,7 +94,7 @@ $(STAMP_DIR)/$(LP)_$(1).hash: FORCE $(if $(2),$(STAMP_DIR)/$(LP)_$(2).hash)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-LP_SYNTH_INPUTS     = $(CC_PATCH) $(LP_PATCH) $(LP_DIR)/source/rtl/*.sv $(PROJECT_ROOT)/flow/clock_gate.v \
+LP_SYNTH_INPUTS     = $(CC_PATCH) $(LP_PATCH) $(LP_MENDS) $(LP_DIR)/source/rtl/*.sv $(PROJECT_ROOT)/flow/clock_gate.v \
                       $(PROJECT_ROOT)/flow/synth.tcl $(LP_SDC)
 LP_FLOORPLAN_INPUTS = $(GRADE_FLOORPLAN_INPUTS)
 LP_PLACE_INPUTS     = $(GRADE_PLACE_INPUTS)
@@ -174,7 +186,7 @@ low-power-gate-check-test:
 # Closing ECO on the routed database
 # ------------------------------------------------------------------------------
 
-# The block's closing ECO (flow/eco*.tcl) on release 2.1's final database.
+# The block's closing ECO (flow/eco*.tcl) on release 2.2's final database.
 # Its result is the low_power_eco variant, which sign-off reads.
 LP_EXTRACTION = $(PROJECT_ROOT)/build/signoff/$(LP)_eco_extraction
 LP_ECO_SDCS   = $(LP_SDC) $(LP_SHIFT)
@@ -271,7 +283,7 @@ low-power-assertion-case:
 	    NUM_CORES=$(NUM_CORES) \
 	    RTL_FILES="$$(ls $(LP_ASSERT_DIR)/$(ASSERT_CASE)/rtl/vendace_pkg.sv) \
 	    $$(ls $(LP_ASSERT_DIR)/$(ASSERT_CASE)/rtl/*.sv | grep -v vendace_pkg | tr '\n' ' ') \
-	    $$(ls rtl/macros/*.sv | tr '\n' ' ')" TB_FILES="$(addprefix $(CC_DIR)/source/,$(TB_FILES))" \
+	    $$(ls rtl/macros/*.sv | tr '\n' ' ')" TB_FILES="$(addprefix $(LP_DIR)/source/,$(TB_FILES))" \
 	    > $(LP_ASSERT_DIR)/$(ASSERT_CASE)/build.txt 2>&1 \
 	    || { tail -20 $(LP_ASSERT_DIR)/$(ASSERT_CASE)/build.txt; exit 1; }
 	@log=$(LP_ASSERT_DIR)/$(ASSERT_CASE)/workload.log; \
@@ -310,7 +322,7 @@ low-power-extras:
 	    && [ $$lef -eq 0 ]
 
 # ------------------------------------------------------------------------------
-# Release 2.1 from a clean checkout
+# Release 2.2 from a clean checkout
 # ------------------------------------------------------------------------------
 
 # The flow to the closing ECO's database, then the sign-off run with --record
@@ -339,7 +351,7 @@ low-power:
 # of the gated RTL, and the clock-pin power that the macros' Liberty gives.
 low-power-activity: low-power-source
 	@mkdir -p $(LP_REPORTS)
-	cd $(PROJECT_ROOT) && python3 scripts/sram_activity.py $(LP_DIR)/source/rtl $(CC_DIR)/source/tb \
+	cd $(PROJECT_ROOT) && python3 scripts/sram_activity.py $(LP_DIR)/source/rtl $(LP_DIR)/source/tb \
 	    $(LP_DIR)/activity workload 1.0 | tee $(LP_REPORTS)/sram_activity.txt
 
 # The budget check fails on a log whose route stage runs 75 minutes.
@@ -364,7 +376,7 @@ LP_LOCKSTEP_CASES = none test_enable read_enable gate_shut
 gate-lockstep: low-power-source
 	@mkdir -p $(LP_REPORTS); failed=; \
 	for case in $(LP_LOCKSTEP_CASES); do \
-	    cd $(PROJECT_ROOT) && python3 scripts/gate_lockstep.py $(LP_DIR)/source/rtl $(CC_DIR)/source/tb \
+	    cd $(PROJECT_ROOT) && python3 scripts/gate_lockstep.py $(LP_DIR)/source/rtl $(LP_DIR)/source/tb \
 	        $(LP_DIR)/lockstep/$$case $$case || failed="$$failed $$case"; \
 	done 2>&1 | tee $(LP_REPORTS)/gate_lockstep.txt; \
 	grep -q "FAILED\|Traceback\|gate_lockstep: [^c]" $(LP_REPORTS)/gate_lockstep.txt \

@@ -1,18 +1,15 @@
 # ==============================================================================
-# mends.mk : RTL mends and their testbench runs, before layout
+# mends.mk : the RTL mends' testbench runs, with and without the mends
 # ==============================================================================
 
-# The mends go on top of release 2.1's gated copy (patches/mends_rtl.patch),
-# and their testbench runs on top of the testbench of release 1.2's copy
-# (patches/mends_bench.patch), since the testbench files are locked. No
-# release is laid out from this copy yet. 'make mends-bench' runs every
-# testbench run on the mended copy at both core periods, and 'make
-# mends-bench-before' runs the new runs on the unmended RTL, where each must
-# fail.
-MENDS_DIR    = $(PROJECT_ROOT)/build/mends
-MENDS_RTL    = $(PROJECT_ROOT)/patches/mends_rtl.patch
-MENDS_BENCH  = $(PROJECT_ROOT)/patches/mends_bench.patch
-MENDS_RUNS   = refresh_lowered refresh_disable reset_overlap read_in_flight relock
+# The mends (patches/mends_rtl.patch) are part of release 2.2's gated copy,
+# and their testbench runs part of its testbench copy
+# (patches/mends_bench.patch), since the testbench files are locked. 'make
+# mends-bench' runs every testbench run on the gated copy at both core
+# periods, and 'make mends-bench-before' runs the new runs on the same copy
+# without the RTL mends, where each must fail.
+MENDS_DIR     = $(PROJECT_ROOT)/build/mends
+MENDS_RUNS    = $(LP_MENDS_RUNS)
 MENDS_PERIODS = 1.111 1.0
 
 .PHONY: mends-source mends-bench mends-bench-before
@@ -21,16 +18,16 @@ MENDS_PERIODS = 1.111 1.0
 # Copies
 # ------------------------------------------------------------------------------
 
-# 'before' holds the unmended RTL with the new runs, 'after' the mended RTL.
+# 'after' holds the gated copy as it is, 'before' the gated copy's RTL
+# without the RTL mends, each with the gated copy's testbench.
 mends-source: low-power-source
-	@rm -rf $(MENDS_DIR)/before $(MENDS_DIR)/after
-	@for side in before after; do \
-	    mkdir -p $(MENDS_DIR)/$$side && \
-	    cp -r $(LP_DIR)/source/rtl $(CC_DIR)/source/tb $(MENDS_DIR)/$$side/ && \
-	    patch -p1 --quiet --no-backup-if-mismatch -d $(MENDS_DIR)/$$side < $(MENDS_BENCH) || exit 1; \
-	done
-	@patch -p1 --quiet --no-backup-if-mismatch -d $(MENDS_DIR)/after < $(MENDS_RTL)
-	@echo "mended copy in build/mends/after, unmended RTL with the new runs in build/mends/before"
+	@rm -rf $(MENDS_DIR)/before $(MENDS_DIR)/after && mkdir -p $(MENDS_DIR)/before $(MENDS_DIR)/after
+	@cp -r $(LP_DIR)/source/rtl $(LP_DIR)/source/tb $(MENDS_DIR)/after/
+	@cp -r $(CC_DIR)/source/rtl $(LP_DIR)/source/tb $(MENDS_DIR)/before/
+	@patch -p1 --quiet --no-backup-if-mismatch -d $(MENDS_DIR)/before < $(LP_PATCH)
+	@patch -p1 -R --quiet --no-backup-if-mismatch --dry-run -d $(MENDS_DIR)/after < $(LP_MENDS) > /dev/null \
+	    || { echo "the gated copy does not carry the RTL mends"; exit 1; }
+	@echo "gated copy in build/mends/after, its RTL without the mends in build/mends/before"
 
 # ------------------------------------------------------------------------------
 # Runs
