@@ -68,45 +68,29 @@ gray:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# Release 1.1 is rebuilt and signed off as released, and release 1.2 is the
-# counter clear ECO on its final database. The patched copy's synthesis and
-# function checks run beside the base flow. Once release 1.1 is final, its
-# sign-off run, views and own checks run beside the ECO, and release 1.2's
-# follow the ECO. The two sign-off runs write runs/signoff.csv one after the
-# other. The target fails if anything failed.
+# Release 1.1 is rebuilt and signed off as released: its flow and closing
+# ECO, then its sign-off run, which writes runs/signoff.csv, beside its views
+# and own checks. Release 1.2, the counter clear ECO on release 1.1's final
+# database, is this target at commit 16cb3b6. The target fails if anything
+# failed.
 signoff:
-	@mkdir -p $(BUILD)/logs; failed=; synthesis=; ecodone=; \
+	@mkdir -p $(BUILD)/logs; failed=; \
 	stage() { echo "$$(date -u '+%F %T') $$*" | tee -a $(BUILD)/logs/stages.txt; }; \
 	stage "make signoff started"; \
-	$(MAKE) --no-print-directory counter-clear-early > $(BUILD)/logs/counter_clear_early.log 2>&1 & early=$$!; \
-	if ! $(MAKE) --no-print-directory eco; then wait $$early; stage "failed: eco"; exit 1; fi; \
+	if ! $(MAKE) --no-print-directory eco; then stage "failed: eco"; exit 1; fi; \
 	stage "release 1.1 database final"; \
 	signoff run $(SIGNOFF) -D variant=eco --record > $(BUILD)/logs/signoff_release_1_1.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-extras > $(BUILD)/logs/signoff_extras_release_1_1.log 2>&1 & extras=$$!; \
-	$(MAKE) --no-print-directory counter-clear-eco && ecodone=yes || failed="$$failed counter-clear-eco"; \
-	stage "release 1.2 ECO ended"; \
-	wait $$early; case $$? in 0) ;; 2) failed="$$failed counter-clear-function";; \
-	    *) failed="$$failed counter-clear-synth"; synthesis=failed;; esac; \
-	stage "patched synthesis and function checks ended"; \
+	$(MAKE) --no-print-directory signoff-extras > $(BUILD)/logs/signoff_extras_release_1_1.log 2>&1 \
+	    || failed="$$failed extras-release-1.1"; \
+	stage "release 1.1 views and own checks ended"; \
 	wait $$base || failed="$$failed signoff-release-1.1"; \
 	stage "release 1.1 sign-off run ended: $$(tail -n 1 $(BUILD)/logs/signoff_release_1_1.log)"; \
-	if [ -z "$$synthesis" ] && [ -n "$$ecodone" ]; then \
-	    signoff run $(CC_SIGNOFF) --record > $(BUILD)/logs/signoff_release_1_2.log 2>&1 & eco=$$!; \
-	    $(MAKE) --no-print-directory counter-clear-extras > $(BUILD)/logs/signoff_extras_release_1_2.log 2>&1 \
-	        || failed="$$failed extras-release-1.2"; \
-	    stage "release 1.2 views and own checks ended"; \
-	    wait $$eco || failed="$$failed signoff-release-1.2"; \
-	    stage "release 1.2 sign-off run ended: $$(tail -n 1 $(BUILD)/logs/signoff_release_1_2.log)"; \
-	fi; \
-	wait $$extras || failed="$$failed extras-release-1.1"; \
-	stage "release 1.1 views and own checks ended"; \
 	if [ -n "$$failed" ]; then stage "SIGNOFF TARGET FAILED:$$failed"; exit 1; fi; \
 	stage "SIGNOFF TARGET PASSED"
 
-# Views and own checks of release 1.1, and the check that the ECO's repairs
-# read sign-off's extraction: the flow's own differs from it only in its date.
-# This and counter-clear-extras leave the stage stamps alone, since other
-# stages run beside them.
+# Views and own checks of release 1.1, and the check that the flow's final
+# extraction equals sign-off's but for its date line. It leaves the stage
+# stamps alone, since the sign-off run reads beside it.
 signoff-extras:
 	$(MAKE) --no-print-directory -j2 views-only & views=$$!; \
 	$(MAKE) own-checks RESULTS=$(ECO_RESULTS) CHECK_SPEF=$(ECO_RESULTS)/6_final.spef; own=$$?; \

@@ -727,7 +727,8 @@ free.
        read returns all 32 bits from that cycle, a counter its value before
        that cycle's event. A write to REFRESH_EN applies from the next refresh
        request. A refresh request already pending when REFRESH_EN is cleared
-       may be served or dropped.
+       is served: it stays pending, and no new ACT starts, until its REF
+       issues.
    * - Timing register write while ``CTRL.TIMING_VALID`` is 1
      - Refused with ERROR, and the response carries the unchanged value.
    * - Counter clear and the counter's event in one cycle (release 1.2)

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# release_inputs.sh : stage input hashes of releases 1.1, 1.2 and 2.0
+# release_inputs.sh : stage input hashes of releases 1.1 and 2.0
 # ==============================================================================
 #
 #   release_inputs.sh CHECKOUT OUTPUT
 #
 # Computes, in a scratch build folder, the content hash that each flow and
-# ECO stage of releases 1.1, 1.2 and 2.0 is rebuilt on, and writes one line
-# per stage. Two checkouts whose files are equal line for line give those
+# ECO stage of releases 1.1 and 2.0 is rebuilt on, and writes one line per
+# stage. Two checkouts whose files are equal line for line give those
 # releases the same inputs, so their databases need no rebuild.
 set -euo pipefail
 
@@ -16,7 +16,7 @@ output=$2
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
 
-stages="synth floorplan place cts route final eco counter_clear_synth counter_clear
+stages="synth floorplan place cts route final eco
         1ghz_synth 1ghz_floorplan 1ghz_place 1ghz_cts 1ghz_route 1ghz_final 1ghz_eco"
 
 # The hashes name files from the project's root, so the checkout is copied

@@ -178,18 +178,17 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the Gray pointer test, `signoff run --only lock,design,bench,coverage,mutants` on releases 1.1 and 1.2 (release 1.2 on its patched copy), the flow through global placement with its constraint and floorplan checks (the constraint check fails on any unconstrained endpoint, and in shift leaves out only those behind the clock gates, which OpenSTA does not clock while scan_en is high; `make check-flow-test` shows it failing in func with scan_en held high), `signoff run --early` on the placed database, `make ci-grade` for release 2.0, `make ci-low-power` for release 2.1 and `make ci-mends` for the RTL mends |
+| `make ci` | The test command, run by `.ci/run`: the Gray pointer test, `signoff run --only lock,design,bench,coverage,mutants` on releases 1.1 and 1.2 (release 1.2 on its patched copy), the flow through global placement with its constraint and floorplan checks (the constraint check fails on any unconstrained endpoint, and in shift leaves out only those behind the clock gates, which OpenSTA does not clock while scan_en is high; `make check-flow-test` shows it failing in func with scan_en held high), `signoff run --early` on the placed database, `make ci-grade` for release 2.0, `make ci-low-power` for release 2.2 and `make ci-mends` for the RTL mends' runs |
 | `make bench` | Builds the testbench with Verilator and runs its twelve runs |
 | `make model` | Runs the two Murphi models and their broken variants (rumur, outside CI) |
 | `make synth`, `place`, `cts`, `route`, `final` | Flow stages; each reruns when the content of its inputs changes |
 | `make eco` | The closing ECO on the routed database: each mode timed at each corner as sign-off times it, slew, setup, hold and scan-output repairs on sign-off's extraction, only the changed nets rerouted (every other wire held FIXED), the router's rule check around them, and the eco variant's final database and GDS |
-| `make views` | Hand-off views into `build/views`: GDS, LEF, Liberty and stand-alone SDC of each mode at SS and FF, netlist and SPEF, each read back by the tool that uses it (`make signoff` writes release 1.2's into `build/views_counter_clear`) |
+| `make views` | Hand-off views into `build/views`: GDS, LEF, Liberty and stand-alone SDC of each mode at SS and FF, netlist and SPEF, each read back by the tool that uses it |
 | `make own-checks` | The project's own checks on the final database: clock insertion and skew, crossings, SLVT share, utilization, scan flush and four-state reset |
 | `make crossing-table CROSSING_RUN=...` | Writes `doc/crossings.rst` from the final database with sign-off's extraction |
-| `make counter-clear-source`, `counter-clear-synth` | Release 1.2's patched copy in `build/counter_clear/source`, and its synthesis in the counter_clear flow variant; the synthesis reruns when the patch or a patched file changes |
-| `make counter-clear-eco` | The counter clear ECO on release 1.1's final database: gate edit, placement with start cells locked, repairs in each mode, route of the changed nets, the router's check and one more route of marked nets, final extraction, slack of each mode at each corner, GDS |
+| `make counter-clear-source` | Release 1.2's patched copy in `build/counter_clear/source`, the base of release 2.2's gated copy |
 | `make counter-clear-function` | `signoff run signoff/vendace_mrl_counter_clear.toml --only lock,design,bench,coverage,mutants` on the patched copy |
-| `make register-equiv EQUIV_GOLD=... EQUIV_GATE=...` | Proves by BDD that named registers (the CRC state by default) have equal next states in two netlists |
+| `make register-equiv EQUIV_GOLD=... EQUIV_GATE=...` | Proves by BDD that named registers (the CRC state by default) have equal next states in two netlists; release 1.2's use of it is part of `make signoff` at commit 16cb3b6 |
 | `make port-table PORT_VIEWS=... PORT_RUN=...` | Writes `doc/port_table.rst`, the per-port slack and model arcs of the integration notes, from a run's views |
 | `make picture PICTURE_CAPTION=... [PICTURE_START=...] [PICTURE_GATES=1]` | Draws `doc/layout.png` from a final database, marking the cells that are new against the start database, or the SRAM clock gates |
 | `make grade` | Release 2.0, the 1.0 GHz grade, from a clean checkout: the patched copy, its synthesis with the generated 1.0 GHz SDC, floorplan with the added M7 pair, placement with the bank state anchored, clock tree, route, the closing ECO, then `signoff run signoff/vendace_mrl_1ghz.toml --record` beside the views (`build/views_1ghz`), own checks, frame and abstract comparison with release 1.1 and the ECO's dont-use check. Stage ends go to `build/1ghz/logs/stages.txt`, and the target fails if anything failed. It never rebuilds release 1.1 |
@@ -199,16 +198,16 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make lef-compare`, `frame-compare` | The grade's abstract against release 1.1's, and its final database against release 1.1's frame |
 | `make frame-compare-test FRAME_CHECK_ODB=...` | Holds a final database to the frame and to two copies with core_clk and VDD moved by a track, each of which must fail |
 | `make ir-estimate IR_ODB=... IR_POWER=...` | A static IR-drop estimate with the bumps as sources, for grids before routing |
-| `make low-power` | Release 2.1, the grade with gated SRAM clocks, from a clean checkout: the gated copy (`patches/low_power.patch` on release 1.2's patched copy), its synthesis, floorplan, placement, clock tree with the SRAM clock gates hung on it (`flow/pre_cts_low_power.tcl`, `flow/post_cts_low_power.tcl`) and the gate check, route, the closing ECO, then `signoff run signoff/vendace_mrl_1ghz_low_power.toml --record` beside the views (`build/views_low_power`), own checks, gate check, frame and abstract comparison and the ECO's dont-use check. Stage ends go to `build/low_power/logs/stages.txt`, and `scripts/stage_times.py` sets them against their budgets |
-| `make low-power-synth`, `-place`, `-cts`, `-route`, `-final`, `-eco` | Release 2.1's stages, each rerun when the content of its inputs changes |
-| `make ci-low-power` | Release 2.1's lock, design, bench, coverage and mutants (`make low-power-function`), its SDC check and `signoff run --early` on its netlist, and the stage budget check seen to fail on an over-budget log |
+| `make low-power` | Release 2.2, the grade with gated SRAM clocks and the RTL mends, from a clean checkout: the gated copy (`patches/low_power.patch` and `patches/mends_rtl.patch` on release 1.2's patched copy), its synthesis, floorplan, placement, clock tree with the SRAM clock gates hung on it (`flow/pre_cts_low_power.tcl`, `flow/post_cts_low_power.tcl`) and the gate check, route, the closing ECO, then `signoff run signoff/vendace_mrl_1ghz_low_power.toml --record` beside the views (`build/views_low_power`), own checks, gate check, frame and abstract comparison and the ECO's dont-use check. Stage ends go to `build/low_power/logs/stages.txt`, and `scripts/stage_times.py` sets them against their budgets |
+| `make low-power-synth`, `-place`, `-cts`, `-route`, `-final`, `-eco` | Release 2.2's stages, each rerun when the content of its inputs changes |
+| `make ci-low-power` | Release 2.2's lock, design, bench, coverage and mutants (`make low-power-function`), its SDC check and `signoff run --early` on its netlist, and the stage budget check seen to fail on an over-budget log |
 | `make low-power-gate-check [GATE_CHECK_ODB=...]`, `low-power-gate-check-test` | Fails unless each of the 19 SRAM clock pins is driven through buffers by a gate of its own, clocked from core_clk, with an enable from the logic and its test enable from scan_en; the test runs it on release 2.0's clock-tree database, where it must fail |
 | `make low-power-assertion-test` | Builds the bench on two edited copies of the gated RTL (a write gate held shut, the ROB head's ready register blind to writes) and requires each assertion to fire |
 | `make gate-lockstep` | Runs all twelve bench runs with every ROB register file beside an ungated twin, as designed, with the read gates held open, with ren_in held high, and with the read gates held shut (which must disagree) |
 | `make low-power-activity` | Each SRAM clock pin's enabled fraction on the workload and its clock-pin power after gating |
-| `make mends-bench`, `mends-bench-before` | The RTL mends and their runs (`patches/mends_rtl.patch`, `patches/mends_bench.patch`) on release 2.1's copy: every testbench run on the mended copy at both core periods, and the new runs on the unmended RTL, where each must fail |
+| `make mends-bench`, `mends-bench-before` | All seventeen testbench runs (release 1.2's twelve and the mends' five, `patches/mends_bench.patch`) on release 2.2's gated copy at both core periods, and the five on the same copy without `patches/mends_rtl.patch`, where each must fail |
 | `make macro-pin-timing` | Hold at every SRAM's inputs with both clock arrivals, and the setup and hold of each SRAM clock gate's enable, at SS and FF |
-| `make signoff` | Rebuilds release 1.1 to GDS from a clean checkout and runs release 1.2's ECO on it. Release 1.1's sign-off run (`signoff run signoff/vendace_mrl.toml -D variant=eco --record`), own checks and views run beside the ECO; release 1.2's sign-off run (`signoff run signoff/vendace_mrl_counter_clear.toml --record`), own checks, `register-equiv` and views follow it. The patched synthesis and release 1.2's function checks run beside the base flow. Stage times go to `build/logs/stages.txt`, and the target fails if anything failed |
+| `make signoff` | Rebuilds release 1.1 to GDS from a clean checkout, then runs its sign-off run (`signoff run signoff/vendace_mrl.toml -D variant=eco --record`) beside its own checks and views. Stage times go to `build/logs/stages.txt`, and the target fails if anything failed. At commit 16cb3b6 it also runs release 1.2's ECO on release 1.1's final database, with release 1.2's sign-off run, own checks, `register-equiv` and views |
 
 CI aims at 20 minutes. On a clean checkout of commit 25ca178 with an empty
 HOME, with the check of the flow's constraints shown failing in func (`make
