@@ -48,6 +48,7 @@ ci-low-power: stage-times-test
 ci-mends:
 	$(MAKE) --no-print-directory mends-bench-before
 	$(MAKE) --no-print-directory mends-bench
+	$(MAKE) --no-print-directory mends-drain-test
 
 ci-grade: lef-compare-test
 	$(MAKE) --no-print-directory grade-function

@@ -834,3 +834,165 @@ open.
        gate-lockstep.
      - Open: mutants stays failed on the pending row; signoff 1.6d left the
        same five survivors, again in run 20
+
+8 Release 2.2, RTL mends
+========================
+
+Release 2.2 is release 2.1 with five RTL faults mended. Each was found after
+layout on inputs that the Vendace-MRL Specification and the Vendace-MRL
+Interface allow, and was seen at the ports at 0.9 and 1.0 GHz on release
+1.2's function and on release 2.1, so releases 1.1 to 2.1 carry all five.
+F6 is the placement of the synchronizers' two flops and a constraint comment.
+The testbench files are locked, so each fault's run is part of a patch on
+the testbench copy (patches/mends_bench.patch), as release 1.2's change was.
+That patch also sets the core clock's edges at absolute times, so that the
+relock run can hold core_clk and the lane clocks at exactly 9:8; at 1.111
+and 1.0 ns this gives the edges of the former generator. make mends-bench
+runs all seventeen runs on release 2.2's copy at 1.111 and 1.0 ns, and make
+mends-bench-before runs the five new runs on the same copy without
+patches/mends_rtl.patch, where each must fail. Sign-off's design check takes
+at most twelve bench runs, so its bench, gate-level simulation and mutant
+draw run release 1.2's twelve and not the five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 24 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Result
+   * - F1
+     - tREFI 4,000, a REF at cycle X, then TREFI written to 1,024 at about
+       X + 1,820 with TIMING_VALID cleared and set again. The scheduler
+       decided a refresh when its count equalled the interval, so a count
+       already past the new interval ran on to its 16-bit wrap: the next
+       REF came at X + 66,560 (Specification, section 10.3, rule 6).
+     - serious
+     - The count is compared with >=, so a lowered interval that has
+       already passed requests the REF at once. A TREFI write applies to
+       the interval under way (Specification, section 10.3, rule 6).
+     - refresh_lowered
+     - Fails before the mend (no REF for 8,001 cycles against 2 x tREFI);
+       passes at both periods
+   * - F2
+     - core_rst_n low, then rx_rst_nK low 0 to 5 core cycles after
+       core_rst_n rises, or the two in the other order. A side already in
+       reset as follower that got its own reset became initiator and
+       cleared what it had seen of the other side's level, which stayed
+       high or had fallen, so it waited for ever: lnk_restart stayed 1, or
+       slice K's read side stayed in reset, until the next reset.
+     - serious
+     - A side keeps what it has seen of the other side's level since it
+       entered reset in either role (Specification, section 2.5, rule 1).
+       A slice reset shortly before a core reset can still cost one
+       overflow before the relock, as the specification states.
+     - reset_overlap: both orders at offsets 0 to 5 core cycles on each
+       slice
+     - Fails before the mend (lnk_restart still 1 after the later release);
+       passes at both periods
+   * - F3
+     - READ_LATENCY 31, a 32-cycle PHY delay and an RDA every two cycles
+       keep 33 reads between their RDA and their second data word. The
+       in-flight read FIFO held 32 and nothing held an RDA back, so its
+       assertion fired, and without it read 6 was never answered.
+     - serious
+     - The FIFO holds 34 entries, enough for the legal extremes, and the
+       specification gives its depth and why (sections 7.1 and 10.3, rule 8).
+     - read_in_flight: the longest latency and PHY delay, ACT and RDA every
+       two cycles over ten banks
+     - Fails before the mend (the FIFO's assertion); passes at both periods
+   * - F4
+     - No skew, core_clk and every rx_clkK at exactly 9:8, one slice reset
+       at a time. Deskew popped every head in the drain's last cycle, so a
+       marker reaching its head then was lost, and it counted a refusal as
+       soon as any head held a marker with the spread past the limit. At 2
+       of 12 phases the link never locked again, refusing once a marker
+       period.
+     - serious
+     - The drain's last cycle keeps a marker at its head. A refusal is
+       counted once every slice has shown a marker within a window of 12
+       core cycles without a lock, and then every head is discarded
+       (Specification, section 4.2).
+     - relock: 9:8 clocks at 12 phases with each slice reset in turn, and a
+       4-lane-cycle skew that must be refused once a marker period
+     - Fails before the mend (LOCK_REFUSED at no skew); passes at both
+       periods, the 4-lane-cycle skew refused 40 to 41 times in 40.0 to 44.2
+       marker periods. Skews of 5 to 7 lane cycles were not run
+   * - F5
+     - Every timing parameter at its minimum, tREFI 1,026, random traffic,
+       and CTRL written to 1 and back to 3 around a due refresh. The REF's
+       registered ready bit outlived the pending request, which dropped
+       when REFRESH_EN cleared, while ACTs were held back only by the
+       pending request: a REF and an ACT were picked together, and the REF
+       went out with the ACT's bank and address while the bank was marked
+       open.
+     - serious
+     - A refresh request pending when REFRESH_EN clears stays pending, and
+       no ACT is picked, until its REF issues; an assertion holds that a
+       REF is picked only while a request is pending (Interface, section 8;
+       Specification, section 10.3, rule 6).
+     - refresh_disable: 48 clears around due refreshes at each period
+     - Fails before the mend (the scheduler's assertion); passes at both
+       periods. The faulty cycle is met in 4 of the 48 attempts
+   * - F6
+     - No flow step keeps a synchronizer's two flops together; run 17
+       placed slice 0's write-pointer stages apart behind an INVx1 (695.2
+       ps against 700). The constraints' comment said that the Gray
+       pointer's 500 ps bound on each bit keeps the bits' spread within
+       100 ps, which a bound on each bit does not do.
+     - moderate
+     - Release 2.2's flow, like release 2.1's, bounds each first-to-second
+       path at 150 ps in the flow's constraints alone, so that the repairs
+       keep the two stages together; the crossing report measures every
+       synchronizer after routing. The comments in both constraint files
+       and the specification's crossing table say that the bound is on
+       each bit and the spread is measured, not bounded.
+     - The crossing report on the final database (own checks).
+     - See section 8.1
+   * - F7
+     - A reading of the mended RTL for the same three causes elsewhere
+       (counters compared for equality with a programmable value, buffers
+       sized short of the legal extremes, registered flags that outlive
+       the condition that closes another class) found one case: the
+       scheduler's derived spacings are registered one cycle after the
+       timing registers, and refresh goes on while TIMING_VALID is 0. A
+       REF picked in the cycle after a TRFC write's access cycle loads the
+       former tRFC (a wrapped copy of the scheduler saw REF and ACT 312
+       cycles apart with 1,023 written). No other case was found in the
+       timers, widths, queues and flags read.
+     - minor
+     - No RTL change. The ring is asynchronous to the core, so no port
+       input sets a write's access cycle, and the write's response leaves
+       the core after the new value is in force. The specification now
+       says when a timing write is in force: for commands picked from the
+       second cycle after its access cycle, a command picked earlier
+       keeping the values in force at its pick (section 10.4). The locked
+       bench's DRAM model checks a spacing against the value at the later
+       command, which is stricter than section 10.3 and would fail a legal
+       case (a REF under tRFC 312, TRFC raised, an ACT 400 cycles later);
+       no run of the bench changes the set with a REF outstanding.
+     - The reading; no run.
+     - Listed; not tested
+   * - M2
+     - On release 2.2's RTL sign-off's mutant draw catches 24 of 30. Beside
+       M1's five survivors, mutant 28 inverts the end of deskew's drain, so
+       that a search starts only once some buffer holds two words. With
+       every buffer at one word or less at a loss of lock, the markers of
+       the next set are held while still draining and then discarded, and
+       lock returns one marker period late. No run of the twelve loses
+       lock with the buffers that low.
+     - moderate
+     - The relock run slips all four lanes by one word together after its
+       slice resets, at each of its 16 settings, and requires lock again
+       within one marker period and four core cycles. Sign-off's design
+       check takes at most twelve runs, so its draw does not run it.
+     - make mends-drain-test (in CI) applies the mutant's edit to a copy
+       and requires the relock run to fail at both periods; mutants in the
+       sign-off run.
+     - The relock run fails on the edited copy at both periods (lnk_ready
+       low 39.0 ns against a limit of 24.0 at 1.0 ns) and passes on release
+       2.2's RTL (19.0 ns). Sign-off's draw still counts 28 as a survivor:
+       mutants stays open on its pending row (M1)

@@ -817,10 +817,11 @@ and setup times, and warns that routing between distant flops uses it up. The
 first-to-second flop slack must be at least 70% of the capturing period
 (section 12.3).
 
-No flow step places the two flops side by side. Release 2.1's flow bounds each
-first-to-second data path at 150 ps while it repairs timing, so that the repairs
-keep the pair close. Releases 1.1, 1.2 and 2.0 leave the pair to the placer. In
-every release the crossing report measures the slack after routing. No chain ends on a synchronizer's first stage, and no functional
+No flow step places the two flops side by side. The flow of releases 2.1 and
+2.2 bounds each first-to-second data path at 150 ps while it repairs timing, so
+that the repairs keep the pair close. Releases 1.1, 1.2 and 2.0 leave the pair
+to the placer. In every release the crossing report measures the slack after
+routing. No chain ends on a synchronizer's first stage, and no functional
 logic reads a first-stage flop.
 
 The reference documents are newsgroup threads. Their section numbers count the
@@ -893,7 +894,7 @@ programmed set, for example tRC of at least tRAS + tRP.
 
 The scheduler keeps the rules below, and the testbench's DRAM model checks them
 all. Each spacing is checked against the value in force when the earlier command
-of the pair was issued.
+of the pair was picked (section 10.4).
 
 1. ACT to ACT in the same bank is at least tRC, and ACT to a column command in
    the same bank at least tRCD.
@@ -942,6 +943,13 @@ must be changed only after all admitted requests have completed, and new ACTs
 resume when ``TIMING_VALID`` is set again. A request without its ACT waits until
 ``TIMING_VALID`` is set again, so the set can be changed only while no request
 is outstanding.
+
+A timing register write is in force for the commands that the scheduler picks
+from the second cycle after the write's access cycle; each reaches the DFI pins
+two cycles after its pick. A command picked earlier, such as a REF while
+refresh continues, keeps the values in force at its pick, and section 10.3
+counts its spacings against those. The write's response leaves the core later
+than the new value comes into force.
 
 11 Size and floorplan
 =====================

@@ -65,3 +65,30 @@ mends-bench-before: mends-source
 	done; done; \
 	if [ -n "$$passing" ]; then echo "MENDS BEFORE TEST FAILED:$$passing"; exit 1; fi; \
 	echo "MENDS BEFORE TEST PASSED: every new run fails on the unmended RTL"
+
+# ------------------------------------------------------------------------------
+# Deskew's drain
+# ------------------------------------------------------------------------------
+
+# Sign-off's mutant draw on the gated copy leaves deskew's drain end inverted
+# (mutant 28) alive in the twelve runs that it draws on. The relock run's
+# slip of all four lanes must catch it: the edited copy must fail that run at
+# both periods.
+MENDS_DRAIN_EDIT = s/end else if (drained) begin/end else if (!drained) begin/
+
+.PHONY: mends-drain-test
+
+mends-drain-test: mends-source
+	@rm -rf $(MENDS_DIR)/drain && mkdir -p $(MENDS_DIR)/drain
+	@cp -r $(MENDS_DIR)/after/rtl $(MENDS_DIR)/after/tb $(MENDS_DIR)/drain/
+	@sed -i '$(MENDS_DRAIN_EDIT)' $(MENDS_DIR)/drain/rtl/deskew.sv
+	@[ $$(diff $(MENDS_DIR)/after/rtl/deskew.sv $(MENDS_DIR)/drain/rtl/deskew.sv | grep -c '^>') -eq 1 ] \
+	    || { echo "MENDS DRAIN TEST FAILED: the edit did not apply once"; exit 1; }
+	@$(call mends_build,drain)
+	@passing=; run=relock; for period in $(MENDS_PERIODS); do \
+	    $(call mends_run,drain); \
+	    if [ $$passed = 1 ]; then echo "PASSED with the drain end inverted: relock at $$period ns"; passing="$$passing $$period"; \
+	    else echo "fails as it must: relock at $$period ns: $$(grep -h -m1 -e ERROR -e 'BENCH FAIL' $$log)"; fi; \
+	done; \
+	if [ -n "$$passing" ]; then echo "MENDS DRAIN TEST FAILED:$$passing"; exit 1; fi; \
+	echo "MENDS DRAIN TEST PASSED: the relock run fails with deskew's drain end inverted"

@@ -206,6 +206,7 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make gate-lockstep` | Runs all twelve bench runs with every ROB register file beside an ungated twin, as designed, with the read gates held open, with ren_in held high, and with the read gates held shut (which must disagree) |
 | `make low-power-activity` | Each SRAM clock pin's enabled fraction on the workload and its clock-pin power after gating |
 | `make mends-bench`, `mends-bench-before` | All seventeen testbench runs (release 1.2's twelve and the mends' five, `patches/mends_bench.patch`) on release 2.2's gated copy at both core periods, and the five on the same copy without `patches/mends_rtl.patch`, where each must fail |
+| `make mends-drain-test` | The relock run on a copy of the gated RTL with deskew's drain end inverted (sign-off's surviving mutant 28), where it must fail at both core periods |
 | `make macro-pin-timing` | Hold at every SRAM's inputs with both clock arrivals, and the setup and hold of each SRAM clock gate's enable, at SS and FF |
 | `make signoff` | Rebuilds release 1.1 to GDS from a clean checkout, then runs its sign-off run (`signoff run signoff/vendace_mrl.toml -D variant=eco --record`) beside its own checks and views. Stage times go to `build/logs/stages.txt`, and the target fails if anything failed. At commit 16cb3b6 it also runs release 1.2's ECO on release 1.1's final database, with release 1.2's sign-off run, own checks, `register-equiv` and views |
 
