@@ -852,7 +852,8 @@ runs all seventeen runs on release 2.2's copy at 1.111 and 1.0 ns, and make
 mends-bench-before runs the five new runs on the same copy without
 patches/mends_rtl.patch, where each must fail. Sign-off's design check takes
 at most twelve bench runs, so its bench, gate-level simulation and mutant
-draw run release 1.2's twelve and not the five.
+draw run release 1.2's twelve and not the five. Release 2.2 is run 22's
+database, whose netlist sign-off's equiv and rtl tie to this RTL.
 
 .. list-table::
    :header-rows: 1
@@ -951,7 +952,9 @@ draw run release 1.2's twelve and not the five.
        and the specification's crossing table say that the bound is on
        each bit and the spread is measured, not bounded.
      - The crossing report on the final database (own checks).
-     - See section 8.1
+     - Run 22: every synchronizer at least 753.8 ps against 700 (slice 0's
+       write reset level), the write pointers at least 853.3 ps; Gray
+       pointer bits at most 137.9 ps, spread at most 60.8 ps
    * - F7
      - A reading of the mended RTL for the same three causes elsewhere
        (counters compared for equality with a programmable value, buffers

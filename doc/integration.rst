@@ -626,13 +626,20 @@ final database with sign-off's extraction and the grade's constraints, is
 ``doc/crossings_1ghz.rst``. Every synchronizer keeps at least 700 ps, 70% of
 the 1.0 ns period, from its first stage to its second.
 
-10 Release 2.1, SRAM clocks gated
-=================================
+10 Releases 2.1 and 2.2, SRAM clocks gated
+==========================================
 
 Release 2.1 is release 2.0, the 1.0 GHz grade, with each SRAM clock pin
 behind a clock gate that its macro's own enables open (Vendace-MRL
-Specification, section 8.4). It takes the place of release 1.1 or 2.0 on the
-chip without any change there.
+Specification, section 8.4). Release 2.2 is release 2.1 with five RTL faults
+mended, each on inputs that the specification allows: the reset handshake of
+section 5.1 in every order (Vendace-MRL Specification, section 2.5), relock
+at the rated clock ratio (section 4.2), reads at the longest READ_LATENCY and
+PHY delay (sections 7.1 and 10.3), and a lowered tREFI or a REFRESH_EN clear
+with a refresh due (sections 10.3 and 10.4). Releases 1.1 to 2.1 carry the
+five faults. Either release takes the place of release 1.1 or 2.0 on the
+chip without any change there, and what follows holds for both unless a
+release is named.
 
 10.1 Clocks, pins and outline
 -----------------------------
@@ -649,8 +656,8 @@ arrivals are listed in section 10.4.
 10.2 Power and IR drop
 ----------------------
 
-Release 2.1 is fed exactly as release 2.0 (section 9.3), from the same bumps
-on the same M9 straps, with the same grid below them. Its power on the
+Releases 2.1 and 2.2 are fed exactly as release 2.0 (section 9.3), from the same bumps
+on the same M9 straps, with the same grid below them. Their power on the
 workload and the drop that this feed gives are listed in section 10.4.
 
 10.3 Test
@@ -667,45 +674,46 @@ test are undefined in both releases.
 10.4 Power, drop, clock arrival and hand-off views
 --------------------------------------------------
 
-Release 2.1's power on the workload and the drop that the feed of section
-9.3 gives, as sign-off reports them, beside release 2.0's:
+The power on the workload and the drop that the feed of section 9.3 gives,
+as sign-off reports them, beside release 2.0's:
 
 =======================  ============  ============  ============
 Run                      Power at TT   VDD drop      VSS drop
 =======================  ============  ============  ============
 Run 14, release 2.0      127.3 mW      1.54%         1.73%
 Run 20, release 2.1      88.2 mW       0.94%         1.08%
+Run 22, release 2.2      88.5 mW       0.94%         1.05%
 =======================  ============  ============  ============
 
-Four blocks on the chiplet, one a link, draw 352.8 mW on this workload
-in place of 509.2. The SRAMs' power rests on their typical-only views and is
+Four blocks of release 2.2 on the chiplet, one a link, draw 354.0 mW on
+this workload in place of 509.2. The SRAMs' power rests on their typical-only views and is
 an estimate, as in section 9.3.
 
-Release 2.1's clock arrivals at its registers, from the project's clock
-report on run 20's final database (SS, 5% OCV):
+Release 2.2's clock arrivals at its registers, from the project's clock
+report on run 22's final database (SS, 5% OCV):
 
 ==========  =========  ======================  =====================  ==============
 Clock       Registers  Mean, without OCV (ps)  Latest, with OCV (ps)  Skew, with OCV
 ==========  =========  ======================  =====================  ==============
-core_clk    9,109      280.1                   320.3                  69.9 ps
-rx_clk0     920        165.4                   179.5                  40.3 ps
-rx_clk1     920        167.2                   182.5                  44.5 ps
-rx_clk2     920        168.3                   183.2                  44.0 ps
-rx_clk3     920        166.8                   181.0                  41.5 ps
+core_clk    9,133      265.4                   303.2                  73.4 ps
+rx_clk0     920        162.1                   178.0                  42.7 ps
+rx_clk1     920        162.3                   176.8                  40.5 ps
+rx_clk2     920        163.5                   177.8                  41.1 ps
+rx_clk3     920        171.8                   199.1                  59.8 ps
 ==========  =========  ======================  =====================  ==============
 
-The mean core_clk arrival is 13.5 ps later than release 2.0's (266.6 ps),
-and the latest register's 16.8 ps later with OCV (303.5 ps), within the
-insertion limit of 350 ps. Release 2.1's clock hook moves the tree buffers
-that lay far from their leaves next to them, which took the earliest
-registers later and the skew from release 2.0's 66.3 ps to 69.9 ps with
-OCV, with the SRAM clock pins inside the registers' span. A chip whose tree
-was balanced to release 2.0 sees release 2.1's registers about 13 ps later:
-its port budgets are those of the Liberty models and the port table below,
+The mean core_clk arrival is 1.2 ps earlier than release 2.0's (266.6 ps)
+and 14.7 ps earlier than release 2.1's (280.1 ps); the latest register's is
+0.3 ps earlier than release 2.0's with OCV (303.5 ps), within the insertion
+limit of 350 ps. The skew is 73.4 ps with OCV, with the SRAM clock pins
+inside the registers' span (-9.3 to +5.0 ps from their mean). A chip whose
+tree was balanced to release 2.0 sees release 2.2's registers at about the
+same time, and one balanced to release 2.1 sees them about 15 ps earlier:
+the port budgets are those of the Liberty models and the port table below,
 which carry the new arrivals, and the chip's timing is read again with
 them.
 
-Release 2.1's views are written by ``make low-power`` into
+Release 2.2's views are written by ``make low-power`` into
 ``build/views_low_power``: GDS, LEF, netlist, SPEF at SS and FF, and the
 constraints and Liberty model of each mode at SS and FF, each written in a
 session of its own and read back by the tool that uses it. The table below
@@ -713,6 +721,6 @@ is generated from them.
 
 .. include:: port_table_low_power.rst
 
-Release 2.1's crossing table, generated by ``make crossing-table`` from
-run 20's final database with sign-off's extraction and release
-2.1's constraints, is ``doc/crossings_low_power.rst``. Every synchronizer keeps at least 700 ps, 70% of the 1.0 ns period, from its first stage to its second.
+Release 2.2's crossing table, generated by ``make crossing-table`` from
+run 22's final database with sign-off's extraction and release
+2.2's constraints, is ``doc/crossings_low_power.rst``. Every synchronizer keeps at least 700 ps, 70% of the 1.0 ns period, from its first stage to its second.

@@ -34,6 +34,7 @@ Run                    Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Over
 19 make low-power      final, GDS          n/a       n/a         n/a        0         0      n/a
 20 make low-power      sign-off OPEN, ECO  +52.3     0           +3.1       0         0      16,321
 21 make signoff        stopped, ECO        n/a       n/a         n/a        n/a       n/a    n/a
+22 make low-power      sign-off OPEN, ECO  +30.6     0           +5.5       0         0      16,329
 =====================  ==================  ========  ==========  =========  ========  =====  ==========
 
 Run 01 timed ideal clocks. Run 02 was stopped during hold repair, with its
@@ -106,9 +107,16 @@ try release 1.2's equivalence row again with signoff 1.6d. It was stopped
 after release 1.2's counter clear ECO, once ``equiv`` had left the same 32
 CRC state registers undecided; its sign-off runs did not finish.
 
+Run 22 is one ``make low-power`` from a fresh clone of commit 7eee003, the
+first with the RTL mends: SIGNOFF OPEN with only the mutant draw open on its
+'tool:' row (24 of 30), every own check and stage budget met (core_clk skew
+73.4 ps, the worst synchronizer 753.8 ps) and LOW POWER TARGET PASSED; it is
+listed with sign-off's figures on the low_power_eco variant. Release 2.2 is
+run 22's database.
+
 ``runs/signoff.csv`` holds the figures of record, written by
 ``signoff run --record``: release 1.1's rows under ``vendace_mrl`` and release
 1.2's under ``vendace_mrl_counter_clear`` from run 09 (run 12 wrote them again,
 equal row for row), release 2.0's under ``vendace_mrl_1ghz`` from run
-14, and release 2.1's under ``vendace_mrl_1ghz_low_power`` from run 20
-(run 17's rows before it).
+14, and release 2.2's under ``vendace_mrl_1ghz_low_power`` from run 22 (run
+20's rows, release 2.1's, before it, and run 17's before those).
