@@ -35,7 +35,7 @@ What is open:
 - Release 2.1 is not signed off: its sign-off run (run 20) gave SIGNOFF OPEN on the same 'tool:' row, with 25 of 30 mutants caught (survivors 4, 9, 13, 14 and 18). It met every other target (`runs/20_low_power_release.rst`).
 - Release 2.0 has no open item. Its equivalence check against its own synthesis proves all 12,874 registers, so it needs no tool row. The weaknesses that are known and not mended are listed in its run record (`runs/14_grade_release.rst`, section 7).
 
-Which command rebuilds which release: `make signoff` rebuilds release 1.1, `make grade` release 2.0 and `make low-power` release 2.2, each from a clean checkout. Release 1.2 is `make signoff` at commit 16cb3b6, which also runs its counter clear ECO on release 1.1's final database, and release 2.1 is `make low-power` at commit 63daba1. Release 2.2 needs neither ECO, so the counter clear ECO's scripts and configuration (`eco/counter_clear/eco_*.tcl`, `signoff/vendace_mrl_counter_clear.toml`) stay in the tree outside the build and CI, and `patches/low_power.patch` stays the first of release 2.2's two patches. `scripts/release_inputs.sh` computes the content hash on which each of the 14 flow and ECO stages of releases 1.1 and 2.0 is rebuilt. The hashes, with release 1.2's two, were equal at commits 45ea35b (release 2.0), 63daba1 (release 2.1's run) and 25ca178, and the commits after it up to 16cb3b6 change documents and records alone, so their databases, verdicts and figures of record stand as runs 09, 12 and 14 left them. At commit 7eee003 the Gray pointer comments in both constraint files changed, and the constraint files are inputs of every stage, so all 14 hashes differ from 16cb3b6's and `make signoff` and `make grade` would run both releases again from synthesis. The change is in comments alone; that rerun has not been made.
+Which command rebuilds which release: `make signoff` rebuilds release 1.1, `make grade` release 2.0 and `make low-power` release 2.2, each from a clean checkout. Release 1.2 is `make signoff` at commit 16cb3b6, which also runs its counter clear ECO on release 1.1's final database, and release 2.1 is `make low-power` at commit 63daba1. Release 2.2 needs no ECO on another release's database, so the counter clear ECO's scripts (`eco/counter_clear/eco_*.tcl`) stay in the tree outside the build and CI. Its RTL patch stays in use as the base of release 2.2's copy, and CI still runs the function checks of release 1.2's patched copy with `signoff/vendace_mrl_counter_clear.toml`. `scripts/release_inputs.sh` computes the content hash on which each of the 14 flow and ECO stages of releases 1.1 and 2.0 is rebuilt. The hashes, with release 1.2's two, were equal at commits 45ea35b (release 2.0), 63daba1 (release 2.1's run) and 25ca178, and the commits after it up to 16cb3b6 change documents and records alone, so their databases, verdicts and figures of record stand as runs 09, 12 and 14 left them. At commit 7eee003 the Gray pointer comments in both constraint files changed, and the constraint files are inputs of every stage, so all 14 hashes differ from 16cb3b6's and `make signoff` and `make grade` would run both releases again from synthesis. The change is in comments alone; that rerun has not been made.
 
 Release 1.1 stays as it was signed off in run 08, and release 1.2 as it was made in run 09. Run 12 (`runs/12_release_rebuild.rst`) rebuilt both from a fresh clone of commit 638d3eb: both verdicts came out again, and the 32 figures of record of the two releases equal run 09's row for row. Release 1.0 was run 06's database, which was not signed off.
 
@@ -181,7 +181,7 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the Gray pointer test, `signoff run --only lock,design,bench,coverage,mutants` on releases 1.1 and 1.2 (release 1.2 on its patched copy), the flow through global placement with its constraint and floorplan checks (the constraint check fails on any unconstrained endpoint, and in shift leaves out only those behind the clock gates, which OpenSTA does not clock while scan_en is high; `make check-flow-test` shows it failing in func with scan_en held high), `signoff run --early` on the placed database, `make ci-grade` for release 2.0, `make ci-low-power` for release 2.2 and `make ci-mends` for the RTL mends' runs |
+| `make ci` | The test command, run by `.ci/run`: the Gray pointer test, `signoff run --only lock,design,bench,coverage,mutants` on releases 1.1 and 1.2 (release 1.2 on its patched copy), the flow through global placement with its constraint and floorplan checks (the constraint check fails on any unconstrained endpoint, and in shift leaves out only those behind the clock gates, which OpenSTA does not clock while scan_en is high; `make check-flow-test` shows it failing in func with scan_en held high), `signoff run --early` on the placed database, `make ci-grade` for release 2.0, `make ci-low-power` for release 2.2 and `make ci-mends` for the RTL mends' runs, with and without the mends, and the drain test |
 | `make bench` | Builds the testbench with Verilator and runs its twelve runs |
 | `make model` | Runs the two Murphi models and their broken variants (rumur, outside CI) |
 | `make synth`, `place`, `cts`, `route`, `final` | Flow stages; each reruns when the content of its inputs changes |
@@ -213,23 +213,16 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make macro-pin-timing` | Hold at every SRAM's inputs with both clock arrivals, and the setup and hold of each SRAM clock gate's enable, at SS and FF |
 | `make signoff` | Rebuilds release 1.1 to GDS from a clean checkout, then runs its sign-off run (`signoff run signoff/vendace_mrl.toml -D variant=eco --record`) beside its own checks and views. Stage times go to `build/logs/stages.txt`, and the target fails if anything failed. At commit 16cb3b6 it also runs release 1.2's ECO on release 1.1's final database, with release 1.2's sign-off run, own checks, `register-equiv` and views |
 
-CI aims at 20 minutes. On a clean checkout of commit 25ca178 with an empty
-HOME, with the check of the flow's constraints shown failing in func (`make
-check-flow-test`) and the RTL mends' runs (`make ci-mends`), it passed in
-16.1 minutes (964 s) on four cores (NUM_CORES=4), beside the detailed route
-of run 21, eight threads. On commit 63daba1, the code of release 2.1's run
-20, without those two, it passed in 11.2 minutes (673 s), almost alone on
-the machine. The two runs shared the machine differently, so the time that
-the two checks add is not measured apart. On commit 0e70330 it had passed in 11.7 minutes (700
-s) beside run 19's closing ECO, and on commit 67f245b in 13.0 minutes (781
-s) beside run 19's floorplan and placement. On commit 9df48b8 it had passed in 17.9 minutes (1,074 s) on four
-cores beside run 15's placement and clock tree, on a slower machine of the
-same kind. On commit a34ba75, without release
-2.1's checks, it passed in 11.3 minutes (680 s) on eight cores beside run 12's
-detailed route. The two runs shared the machine differently, so the added
-time is not measured apart; release 2.1's function checks alone (lock,
-design, bench, coverage and mutants at six jobs) took 7.5 minutes beside a
-clock-tree run of eight threads. Later commits change only documents and records. The function checks of every release and the
+CI aims at 20 minutes. On a clean checkout of commit d587124 with an empty
+HOME it passed in 12.7 minutes (762 s) on four cores (NUM_CORES=4), alone on
+the machine: the mends' runs with and without the mends, the drain test and
+release 2.2's function checks (its mutant draw open on its 'tool:' row, 24
+of 30) among the rest. On commit e905405, before the drain test, it had
+passed in 15.0 minutes (899 s) beside run 22's synthesis, floorplan and
+placement. Earlier figures: 16.1 minutes (964 s) on commit 25ca178 beside
+run 21's detailed route, and 11.2 minutes (673 s) on commit 63daba1, almost
+alone, before the mends' runs and the flow check's test. Later commits
+change only documents and records. The function checks of every release and the
 flow through global placement run side by side. CI places without the
 timing- and routability-driven passes.
 
