@@ -47,6 +47,7 @@ ci-low-power: stage-times-test
 
 ci-mends:
 	$(MAKE) --no-print-directory mends-bench-before
+	$(MAKE) --no-print-directory search-bench-before
 	$(MAKE) --no-print-directory mends-bench
 	$(MAKE) --no-print-directory mends-drain-test
 

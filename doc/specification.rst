@@ -302,21 +302,31 @@ tolerated skew is smaller and set by the buffer depth (section 4.2).
 4.2 Lock
 --------
 
-While unlocked, deskew first drains every buffer to one word or less, then
-searches. A marker that reaches its head in the cycle in which the drain ends
-is kept. Searching, it pops and discards the head word of each slice whose head
-carries no marker and holds a slice whose head carries one, unless that slice
-has overflowed or the slices' occupancies already differ by more than EB_DEPTH
-minus 4 words, when the marker is discarded too. When all four heads carry a
-marker and the largest occupancy exceeds the smallest by at most EB_DEPTH minus
-4 words, it locks and from then on pops all four slices together, starting with
-the marker words as word 0.
+While unlocked, deskew first drains: it pops every head word until every
+buffer holds one word or less and no marker has left any buffer for 7 core
+cycles, then searches. The 7 cycles put the start of a search between two
+marker groups: markers of one group at a skew that can lock leave their heads
+under 6 cycles apart, and at 7 lane cycles of skew two groups are at least 8
+cycles apart at 0.9 GHz. A marker that reaches its head in the cycle in which
+the drain ends is kept. Searching, it pops and discards the head word of each
+slice whose head carries no marker and holds a slice whose head carries one,
+unless that slice has overflowed or the slices' occupancies already differ by
+more than EB_DEPTH minus 4 words, when the marker is discarded too. When all
+four heads carry a marker and the largest occupancy exceeds the smallest by at
+most EB_DEPTH minus 4 words, it locks and from then on pops all four slices
+together, starting with the marker words as word 0.
 
-A lock is refused when every slice has shown a marker at its head within one
-window of 12 core cycles, held or discarded, and deskew has not locked. The
-window opens at the first marker that any slice shows and closes 12 cycles
-later; a slice in reset shows none. At a refusal deskew counts
-``LOCK_REFUSED`` once, discards every head word, drains and searches again.
+A search has one window of 12 core cycles, which opens at the first marker
+that any slice shows and closes 12 cycles later; a slice in reset shows none.
+A lock is refused when every slice has shown a marker at its head within the
+window, held or discarded, and deskew has not locked. At a refusal deskew
+counts ``LOCK_REFUSED`` once, discards every head word, drains and searches
+again. When the window closes without a lock or a refusal, deskew discards
+every head word, drains and searches again without counting. A search thus
+never goes on over the words left behind a discarded marker, whatever
+discarded it (the spread, an overflow, or another slice in reset): those words
+would bring the slice's next marker to its head late and make the spread look
+larger than the skew.
 
 EB_DEPTH is 6 in this design. Depths of 6 to 8 were accepted, and the trial
 synthesis at 8 came to 64,198 cells against a planned 50,000 with tree and

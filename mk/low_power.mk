@@ -1,22 +1,24 @@
 # ==============================================================================
-# low_power.mk : release 2.2, the grade with gated SRAM clocks
+# low_power.mk : release 2.3, the grade with gated SRAM clocks
 # ==============================================================================
 
-# Release 2.2 is release 2.0's function with each SRAM clock pin behind its
-# own clock gate, and with the RTL mends. Its sources are release 1.2's
-# patched copy with two patches of their own on top, synthesized and laid
-# out in a flow variant of its own with its own SRAM clock hooks, so
-# releases 1.1, 1.2 and 2.0 keep their inputs. 'make low-power' takes it
-# from an empty build folder to the signed-off database, its views and own
-# checks. Release 2.1, the same flow without the mends, is 'make low-power'
-# at commit 63daba1.
+# Release 2.3 is release 2.0's function with each SRAM clock pin behind its
+# own clock gate, with the RTL mends and deskew's search mend. Its sources
+# are release 1.2's patched copy with three patches of their own on top,
+# synthesized and laid out in a flow variant of its own with its own SRAM
+# clock hooks, so releases 1.1, 1.2 and 2.0 keep their inputs. 'make
+# low-power' takes it from an empty build folder to the signed-off database,
+# its views and own checks. Release 2.1, the same flow without the mends, is
+# 'make low-power' at commit 63daba1, and release 2.2, without the search
+# mend, is 'make low-power' at commit 52059cd.
 LP             = low_power
 LP_DIR         = $(PROJECT_ROOT)/build/$(LP)
 LP_SOURCE      = build/$(LP)/source
 LP_PATCH       = $(PROJECT_ROOT)/patches/$(LP).patch
 LP_MENDS       = $(PROJECT_ROOT)/patches/mends_rtl.patch
+LP_SEARCH      = $(PROJECT_ROOT)/patches/deskew_search.patch
 LP_MENDS_BENCH = $(PROJECT_ROOT)/patches/mends_bench.patch
-LP_MENDS_RUNS  = refresh_lowered refresh_disable reset_overlap read_in_flight relock
+LP_MENDS_RUNS  = refresh_lowered refresh_disable reset_overlap read_in_flight relock search
 LP_CONFIG      = $(PROJECT_ROOT)/flow/config_1ghz_$(LP).mk
 LP_LIMITS      = $(PROJECT_ROOT)/signoff/vendace_mrl_1ghz_$(LP).limits.toml
 LP_SIGNOFF     = signoff/vendace_mrl_1ghz_$(LP).toml
@@ -42,11 +44,11 @@ LP_ORFS = $(MAKE) -j1 --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makef
 # Sources
 # ------------------------------------------------------------------------------
 
-# The gated copy is release 1.2's patched RTL with patches/low_power.patch
-# and the RTL mends (patches/mends_rtl.patch) on top. Its testbench is
-# release 1.2's copy with the mends' runs (patches/mends_bench.patch), since
-# the testbench files are locked; the model and cases stay those of release
-# 1.2's copy. The design description names the gated RTL, the testbench copy
+# The gated copy is release 1.2's patched RTL with patches/low_power.patch,
+# the RTL mends (patches/mends_rtl.patch) and deskew's search mend
+# (patches/deskew_search.patch) on top. Its testbench is release 1.2's copy
+# with the mends' runs (patches/mends_bench.patch), since the testbench
+# files are locked; the model and cases stay those of release 1.2's copy. The design description names the gated RTL, the testbench copy
 # and core_clk at the grade's period, and keeps the twelve runs of release
 # 1.2's copy, since sign-off takes at most twelve; the mends' runs are 'make
 # mends-bench'. The functional constraints come from the low-power limits.
@@ -54,7 +56,7 @@ LP_ORFS = $(MAKE) -j1 --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makef
 low-power-source: counter-clear-source
 	@rm -rf $(LP_DIR)/source.new.$(SOURCE_TAG) && mkdir -p $(LP_DIR)/source.new.$(SOURCE_TAG) $(LP_DIR)/constraints
 	@cp -r $(CC_DIR)/source/rtl $(CC_DIR)/source/tb $(LP_DIR)/source.new.$(SOURCE_TAG)/
-	@for change in $(LP_PATCH) $(LP_MENDS) $(LP_MENDS_BENCH); do \
+	@for change in $(LP_PATCH) $(LP_MENDS) $(LP_SEARCH) $(LP_MENDS_BENCH); do \
 	    patch -p1 --quiet --no-backup-if-mismatch -d $(LP_DIR)/source.new.$(SOURCE_TAG) < $$change || exit 1; \
 	done
 	@if diff -r -q $(LP_DIR)/source.new.$(SOURCE_TAG) $(LP_DIR)/source > /dev/null 2>&1; then \
@@ -94,7 +96,7 @@ $(STAMP_DIR)/$(LP)_$(1).hash: FORCE $(if $(2),$(STAMP_DIR)/$(LP)_$(2).hash)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-LP_SYNTH_INPUTS     = $(CC_PATCH) $(LP_PATCH) $(LP_MENDS) $(LP_DIR)/source/rtl/*.sv $(PROJECT_ROOT)/flow/clock_gate.v \
+LP_SYNTH_INPUTS     = $(CC_PATCH) $(LP_PATCH) $(LP_MENDS) $(LP_SEARCH) $(LP_DIR)/source/rtl/*.sv $(PROJECT_ROOT)/flow/clock_gate.v \
                       $(PROJECT_ROOT)/flow/synth.tcl $(LP_SDC)
 LP_FLOORPLAN_INPUTS = $(GRADE_FLOORPLAN_INPUTS)
 LP_PLACE_INPUTS     = $(GRADE_PLACE_INPUTS)
@@ -186,7 +188,7 @@ low-power-gate-check-test:
 # Closing ECO on the routed database
 # ------------------------------------------------------------------------------
 
-# The block's closing ECO (flow/eco*.tcl) on release 2.2's final database.
+# The block's closing ECO (flow/eco*.tcl) on release 2.3's final database.
 # Its result is the low_power_eco variant, which sign-off reads.
 LP_EXTRACTION = $(PROJECT_ROOT)/build/signoff/$(LP)_eco_extraction
 LP_ECO_SDCS   = $(LP_SDC) $(LP_SHIFT)
@@ -322,7 +324,7 @@ low-power-extras:
 	    && [ $$lef -eq 0 ]
 
 # ------------------------------------------------------------------------------
-# Release 2.2 from a clean checkout
+# Release 2.3 from a clean checkout
 # ------------------------------------------------------------------------------
 
 # The flow to the closing ECO's database, then the sign-off run with --record

@@ -2,32 +2,46 @@
 # mends.mk : the RTL mends' testbench runs, with and without the mends
 # ==============================================================================
 
-# The mends (patches/mends_rtl.patch) are part of release 2.2's gated copy,
-# and their testbench runs part of its testbench copy
-# (patches/mends_bench.patch), since the testbench files are locked. 'make
-# mends-bench' runs every testbench run on the gated copy at both core
-# periods, and 'make mends-bench-before' runs the new runs on the same copy
-# without the RTL mends, where each must fail.
-MENDS_DIR     = $(PROJECT_ROOT)/build/mends
-MENDS_RUNS    = $(LP_MENDS_RUNS)
-MENDS_PERIODS = 1.111 1.0
+# The RTL mends (patches/mends_rtl.patch) and deskew's search mend
+# (patches/deskew_search.patch) are part of release 2.3's gated copy, and
+# their testbench runs part of its testbench copy (patches/mends_bench.patch),
+# since the testbench files are locked. 'make mends-bench' runs every
+# testbench run on the gated copy at both core periods. 'make
+# mends-bench-before' runs the five runs of the RTL mends on the same copy
+# without any mend, where each must fail, and 'make search-bench-before' the
+# search run on release 2.2's RTL, with the RTL mends but not the search
+# mend, where it must fail at 0.9 GHz.
+MENDS_DIR          = $(PROJECT_ROOT)/build/mends
+MENDS_RUNS         = $(LP_MENDS_RUNS)
+MENDS_BEFORE_RUNS  = refresh_lowered refresh_disable reset_overlap read_in_flight relock
+MENDS_PERIODS      = 1.111 1.0
+SEARCH_RUN         = search
+SEARCH_PERIOD      = 1.111
 
-.PHONY: mends-source mends-bench mends-bench-before
+.PHONY: mends-source mends-bench mends-bench-before search-bench-before
 
 # ------------------------------------------------------------------------------
 # Copies
 # ------------------------------------------------------------------------------
 
 # 'after' holds the gated copy as it is, 'before' the gated copy's RTL
-# without the RTL mends, each with the gated copy's testbench.
+# without any mend and 'release_2_2' with the RTL mends alone, each with the
+# gated copy's testbench. The gated copy's RTL must be release 2.2's with
+# the search mend on top.
 mends-source: low-power-source
-	@rm -rf $(MENDS_DIR)/before $(MENDS_DIR)/after && mkdir -p $(MENDS_DIR)/before $(MENDS_DIR)/after
+	@rm -rf $(MENDS_DIR)/before $(MENDS_DIR)/release_2_2 $(MENDS_DIR)/after $(MENDS_DIR)/check
+	@mkdir -p $(MENDS_DIR)/before $(MENDS_DIR)/after
 	@cp -r $(LP_DIR)/source/rtl $(LP_DIR)/source/tb $(MENDS_DIR)/after/
 	@cp -r $(CC_DIR)/source/rtl $(LP_DIR)/source/tb $(MENDS_DIR)/before/
 	@patch -p1 --quiet --no-backup-if-mismatch -d $(MENDS_DIR)/before < $(LP_PATCH)
-	@patch -p1 -R --quiet --no-backup-if-mismatch --dry-run -d $(MENDS_DIR)/after < $(LP_MENDS) > /dev/null \
-	    || { echo "the gated copy does not carry the RTL mends"; exit 1; }
-	@echo "gated copy in build/mends/after, its RTL without the mends in build/mends/before"
+	@cp -r $(MENDS_DIR)/before $(MENDS_DIR)/release_2_2
+	@patch -p1 --quiet --no-backup-if-mismatch -d $(MENDS_DIR)/release_2_2 < $(LP_MENDS)
+	@cp -r $(MENDS_DIR)/release_2_2 $(MENDS_DIR)/check
+	@patch -p1 --quiet --no-backup-if-mismatch -d $(MENDS_DIR)/check < $(LP_SEARCH)
+	@diff -r -q $(MENDS_DIR)/check/rtl $(MENDS_DIR)/after/rtl > /dev/null \
+	    || { echo "the gated copy is not release 2.2's RTL with the search mend"; exit 1; }
+	@rm -rf $(MENDS_DIR)/check
+	@echo "gated copy in build/mends/after, release 2.2's RTL in build/mends/release_2_2, without the mends in build/mends/before"
 
 # ------------------------------------------------------------------------------
 # Runs
@@ -58,7 +72,7 @@ mends-bench: mends-source
 
 mends-bench-before: mends-source
 	@$(call mends_build,before)
-	@passing=; for run in $(MENDS_RUNS); do for period in $(MENDS_PERIODS); do \
+	@passing=; for run in $(MENDS_BEFORE_RUNS); do for period in $(MENDS_PERIODS); do \
 	    $(call mends_run,before); \
 	    if [ $$passed = 1 ]; then echo "PASSED on the unmended RTL: $$run at $$period ns"; passing="$$passing $$run/$$period"; \
 	    else echo "fails as it must: $$run at $$period ns: $$(grep -h -m1 -e ERROR -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log)"; fi; \
@@ -66,15 +80,26 @@ mends-bench-before: mends-source
 	if [ -n "$$passing" ]; then echo "MENDS BEFORE TEST FAILED:$$passing"; exit 1; fi; \
 	echo "MENDS BEFORE TEST PASSED: every new run fails on the unmended RTL"
 
+# At 1.0 GHz release 2.2 was not seen to refuse in the search run's cases,
+# so the run is required to fail at 0.9 GHz only.
+search-bench-before: mends-source
+	@$(call mends_build,release_2_2)
+	@run=$(SEARCH_RUN); period=$(SEARCH_PERIOD); $(call mends_run,release_2_2); \
+	if [ $$passed = 1 ]; then echo "SEARCH BEFORE TEST FAILED: the search run passed on release 2.2's RTL"; exit 1; fi; \
+	echo "fails as it must: $$run at $$period ns: $$(grep -h -m1 -e ERROR -e 'BENCH FAIL' $$log)"; \
+	grep -h "search: LOCK_REFUSED" $$log || true; \
+	echo "SEARCH BEFORE TEST PASSED: the search run fails on release 2.2's RTL"
+
 # ------------------------------------------------------------------------------
 # Deskew's drain
 # ------------------------------------------------------------------------------
 
-# Sign-off's mutant draw on the gated copy leaves deskew's drain end inverted
-# (mutant 28) alive in the twelve runs that it draws on. The relock run's
-# slip of all four lanes must catch it: the edited copy must fail that run at
-# both periods.
+# Sign-off's mutant draw on release 2.2's gated copy left deskew's drain end
+# inverted (mutant 28) alive in the twelve runs that it draws on. The relock
+# and search runs must catch it: at each core period the edited copy must
+# fail at least one of the two.
 MENDS_DRAIN_EDIT = s/end else if (drained) begin/end else if (!drained) begin/
+MENDS_DRAIN_RUNS = relock $(SEARCH_RUN)
 
 .PHONY: mends-drain-test
 
@@ -85,10 +110,13 @@ mends-drain-test: mends-source
 	@[ $$(diff $(MENDS_DIR)/after/rtl/deskew.sv $(MENDS_DIR)/drain/rtl/deskew.sv | grep -c '^>') -eq 1 ] \
 	    || { echo "MENDS DRAIN TEST FAILED: the edit did not apply once"; exit 1; }
 	@$(call mends_build,drain)
-	@passing=; run=relock; for period in $(MENDS_PERIODS); do \
-	    $(call mends_run,drain); \
-	    if [ $$passed = 1 ]; then echo "PASSED with the drain end inverted: relock at $$period ns"; passing="$$passing $$period"; \
-	    else echo "fails as it must: relock at $$period ns: $$(grep -h -m1 -e ERROR -e 'BENCH FAIL' $$log)"; fi; \
+	@passing=; for period in $(MENDS_PERIODS); do caught=; \
+	    for run in $(MENDS_DRAIN_RUNS); do \
+	        $(call mends_run,drain); \
+	        if [ $$passed = 1 ]; then echo "passes with the drain end inverted: $$run at $$period ns"; \
+	        else caught=1; echo "fails: $$run at $$period ns: $$(grep -h -m1 -e ERROR -e 'BENCH FAIL' $$log)"; fi; \
+	    done; \
+	    [ -n "$$caught" ] || passing="$$passing $$period"; \
 	done; \
-	if [ -n "$$passing" ]; then echo "MENDS DRAIN TEST FAILED:$$passing"; exit 1; fi; \
-	echo "MENDS DRAIN TEST PASSED: the relock run fails with deskew's drain end inverted"
+	if [ -n "$$passing" ]; then echo "MENDS DRAIN TEST FAILED: no run fails at$$passing ns"; exit 1; fi; \
+	echo "MENDS DRAIN TEST PASSED: at each core period a run fails with deskew's drain end inverted"

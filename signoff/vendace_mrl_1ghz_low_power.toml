@@ -1,17 +1,18 @@
 # ==============================================================================
-# vendace_mrl_1ghz_low_power.toml : sign-off of release 2.2, SRAM clocks gated
+# vendace_mrl_1ghz_low_power.toml : sign-off of release 2.3, SRAM clocks gated
 # ==============================================================================
 
 include = ["signoff/vendace_mrl_1ghz_low_power.limits.toml", "signoff/vendace_mrl_bumps.toml"]
 design  = "build/low_power/design.json"
 
 # The design is the gated copy of the sources (release 1.2's patched copy with
-# patches/low_power.patch and patches/mends_rtl.patch) with core_clk at the
-# grade's period, and its bench is release 1.2's testbench copy with the
-# mends' five runs (patches/mends_bench.patch), of which sign-off runs the
-# twelve runs of release 1.2's copy. The flow's result is the
-# low_power variant and the closing ECO's the low_power_eco variant, both
-# from release 2.2's own synthesis.
+# patches/low_power.patch, patches/mends_rtl.patch and
+# patches/deskew_search.patch) with core_clk at the grade's period, and its
+# bench is release 1.2's testbench copy with the mends' six runs
+# (patches/mends_bench.patch), of which sign-off runs the twelve runs of
+# release 1.2's copy. The flow's result is the low_power variant and the
+# closing ECO's the low_power_eco variant, both from release 2.3's own
+# synthesis.
 [vars]
 variant = "low_power_eco"
 
