@@ -18,7 +18,8 @@ LP_PATCH       = $(PROJECT_ROOT)/patches/$(LP).patch
 LP_MENDS       = $(PROJECT_ROOT)/patches/mends_rtl.patch
 LP_SEARCH      = $(PROJECT_ROOT)/patches/deskew_search.patch
 LP_MENDS_BENCH = $(PROJECT_ROOT)/patches/mends_bench.patch
-LP_MENDS_RUNS  = refresh_lowered refresh_disable reset_overlap read_in_flight relock search
+LP_MENDS_RUNS  = refresh_lowered refresh_disable reset_overlap read_in_flight relock search \
+                 search_random
 LP_CONFIG      = $(PROJECT_ROOT)/flow/config_1ghz_$(LP).mk
 LP_LIMITS      = $(PROJECT_ROOT)/signoff/vendace_mrl_1ghz_$(LP).limits.toml
 LP_SIGNOFF     = signoff/vendace_mrl_1ghz_$(LP).toml

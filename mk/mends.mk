@@ -9,13 +9,13 @@
 # testbench run on the gated copy at both core periods. 'make
 # mends-bench-before' runs the five runs of the RTL mends on the same copy
 # without any mend, where each must fail, and 'make search-bench-before' the
-# search run on release 2.2's RTL, with the RTL mends but not the search
-# mend, where it must fail at 0.9 GHz.
+# two search runs on release 2.2's RTL, with the RTL mends but not the search
+# mend, where each must fail at 0.9 GHz.
 MENDS_DIR          = $(PROJECT_ROOT)/build/mends
 MENDS_RUNS         = $(LP_MENDS_RUNS)
 MENDS_BEFORE_RUNS  = refresh_lowered refresh_disable reset_overlap read_in_flight relock
 MENDS_PERIODS      = 1.111 1.0
-SEARCH_RUN         = search
+SEARCH_RUNS        = search search_random
 SEARCH_PERIOD      = 1.111
 
 .PHONY: mends-source mends-bench mends-bench-before search-bench-before
@@ -80,15 +80,17 @@ mends-bench-before: mends-source
 	if [ -n "$$passing" ]; then echo "MENDS BEFORE TEST FAILED:$$passing"; exit 1; fi; \
 	echo "MENDS BEFORE TEST PASSED: every new run fails on the unmended RTL"
 
-# At 1.0 GHz release 2.2 was not seen to refuse in the search run's cases,
-# so the run is required to fail at 0.9 GHz only.
+# At 1.0 GHz release 2.2 was not seen to refuse in the search runs' cases,
+# so the runs are required to fail at 0.9 GHz only.
 search-bench-before: mends-source
 	@$(call mends_build,release_2_2)
-	@run=$(SEARCH_RUN); period=$(SEARCH_PERIOD); $(call mends_run,release_2_2); \
-	if [ $$passed = 1 ]; then echo "SEARCH BEFORE TEST FAILED: the search run passed on release 2.2's RTL"; exit 1; fi; \
-	echo "fails as it must: $$run at $$period ns: $$(grep -h -m1 -e ERROR -e 'BENCH FAIL' $$log)"; \
-	grep -h "search: LOCK_REFUSED" $$log || true; \
-	echo "SEARCH BEFORE TEST PASSED: the search run fails on release 2.2's RTL"
+	@passing=; period=$(SEARCH_PERIOD); for run in $(SEARCH_RUNS); do \
+	    $(call mends_run,release_2_2); \
+	    if [ $$passed = 1 ]; then echo "PASSED on release 2.2's RTL: $$run at $$period ns"; passing="$$passing $$run"; \
+	    else echo "fails as it must: $$run at $$period ns: $$(grep -h -m1 -e ERROR -e 'BENCH FAIL' $$log)"; fi; \
+	done; \
+	if [ -n "$$passing" ]; then echo "SEARCH BEFORE TEST FAILED:$$passing"; exit 1; fi; \
+	echo "SEARCH BEFORE TEST PASSED: each search run fails on release 2.2's RTL"
 
 # ------------------------------------------------------------------------------
 # Deskew's drain
@@ -99,7 +101,7 @@ search-bench-before: mends-source
 # and search runs must catch it: at each core period the edited copy must
 # fail at least one of the two.
 MENDS_DRAIN_EDIT = s/end else if (drained) begin/end else if (!drained) begin/
-MENDS_DRAIN_RUNS = relock $(SEARCH_RUN)
+MENDS_DRAIN_RUNS = relock search
 
 .PHONY: mends-drain-test
 
