@@ -993,9 +993,96 @@ database, whose netlist sign-off's equiv and rtl tie to this RTL.
        within one marker period and four core cycles. Sign-off's design
        check takes at most twelve runs, so its draw does not run it.
      - make mends-drain-test (in CI) applies the mutant's edit to a copy
-       and requires the relock run to fail at both periods; mutants in the
-       sign-off run.
-     - The relock run fails on the edited copy at both periods (lnk_ready
-       low 39.0 ns against a limit of 24.0 at 1.0 ns) and passes on release
-       2.2's RTL (19.0 ns). Sign-off's draw still counts 28 as a survivor:
-       mutants stays open on its pending row (M1)
+       and requires, at each period, the relock or the search run to fail
+       (section 9); mutants in the sign-off run.
+     - On release 2.2's RTL the relock run failed on the edited copy at
+       both periods (lnk_ready low 39.0 ns against a limit of 24.0 at 1.0
+       ns). On release 2.3's the relock run fails at 1.0 ns and passes at
+       1.111 ns, where the search run fails. Sign-off's draw counted 28 as
+       a survivor on release 2.2: mutants stayed open on its pending row
+       (M1)
+
+9 Release 2.3, deskew's search
+==============================
+
+Release 2.3 is release 2.2 with one more deskew fault mended. Release 2.2
+mended the refusals at no skew and the relock that never came at 9:8, but a
+search still went on after held markers had been discarded, and counted
+refusals at a tolerated skew at 0.9 GHz. The fault was seen at the ports on
+release 2.2's RTL, and releases 1.1 to 2.2 carry it. Its runs are part of
+the testbench copy's patch (patches/mends_bench.patch) beside the mends'
+runs, and make search-bench-before runs them on release 2.2's RTL, where
+each must fail at 1.111 ns. As in section 8, sign-off's bench, gate-level
+simulation and mutant draw run release 1.2's twelve runs and not these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 26 24 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - Result
+   * - F8
+     - core_clk at 1.111 ns, slices delayed by 3, 1, 1 and 1 lane cycles in
+       one phase, then slice 2's delay changed from 1 to 3 while locked; or
+       no skew, rx_rst_n2 pulsed for 64 lane cycles and slice 0's marker
+       left out of the next group. Held markers discarded for the spread
+       left the words written behind them in their buffers, and the search
+       went on. At 0.9 GHz that excess drains at one word in about nine
+       cycles, so the next group reached its heads late, the spread read
+       larger than the skew, and LOCK_REFUSED counted. A drain that ended
+       inside a marker group split it in the same way.
+     - serious
+     - A search whose 12-cycle window closes without a lock or a refusal
+       discards every head and drains, whatever discarded its markers. A
+       drain ends only after 7 core cycles in which no marker left any
+       buffer, so that every search starts between two marker groups
+       (Specification, section 4.2). Each half alone fails the search
+       runs: without the gap a drain ends inside a group and lock stayed
+       away for 10 marker periods, and without the drain at the window's
+       close the resets were refused.
+     - search: 12 phases of 16 slips of slice 2 between delays 1 and 3, 4
+       phases of 24 resets of slice 2 with slice 0's marker left out, and
+       skews of 4 to 7 lane cycles. search_random: 40 random tolerated
+       lane sets of 12 slips, resets and missing markers each, at exactly
+       9:8
+     - Both fail on release 2.2 at 1.111 ns (11 of search_random's 480
+       cases refused) and pass at 1.111 and 1.0 ns on release 2.3: no
+       refusal in 780 cases at each period, lock again within 37.8 ns of a
+       slip and 86.0 ns of a release
+   * - W1
+     - A skew of 7 lane cycles with core_clk and the lane clocks at exactly
+       9:8. The leading slice holds its marker until the spread passes the
+       limit and gathers three words, which the drain after the refusal
+       removes at one word in nine cycles, so the next group passes during
+       that drain.
+     - minor
+     - None. The refusal is counted once every two marker periods, on
+       release 2.2's RTL as on release 2.3's (11 in 20 periods with the
+       search run's lanes). At 1.111 ns, where the phases drift, and at 1.0
+       ns it is counted about once a marker period (19 to 21 in 20).
+     - A copy of the search run held at 9:8; not in the testbench copy.
+     - Listed; the search run checks the refusals at 1.111 and 1.0 ns only
+   * - W2
+     - Lock after a slice reset with a marker left out takes longer than on
+       release 2.2, since the search waits for a drain and a 7-cycle gap
+       where release 2.2 went on searching.
+     - minor
+     - None; the bound is 5 marker periods (100 ns).
+     - search and search_random
+     - At most 86.0 ns after a release at 9:8 (release 2.2: 70.8 ns in the
+       same cases)
+   * - W3
+     - The locked testbench's ring host drives its first byte
+       DRIVE_NS after the call. A read started exactly DRIVE_NS before a
+       ring clock edge sends that byte twice, and the block answers another
+       address.
+     - minor
+     - The search runs start each register read at a falling ring clock
+       edge. The host is locked and unchanged.
+     - Seen in a trial of the search run on a half-mended copy; no run of
+       the twelve was seen to meet it.
+     - Listed

@@ -122,3 +122,26 @@ mends-drain-test: mends-source
 	done; \
 	if [ -n "$$passing" ]; then echo "MENDS DRAIN TEST FAILED: no run fails at$$passing ns"; exit 1; fi; \
 	echo "MENDS DRAIN TEST PASSED: at each core period a run fails with deskew's drain end inverted"
+
+# ------------------------------------------------------------------------------
+# Refusal rate
+# ------------------------------------------------------------------------------
+
+# Two lanes 4 to 7 lane cycles behind the other two, all four in one phase,
+# must be refused about once a marker period. At 0.9 GHz the drain after a
+# refusal takes about a marker period, and at some phases the next group
+# passes during it, on release 2.2's RTL and on the gated copy alike. The
+# target fails while any run fails, and is outside CI.
+REFUSAL_COPIES = after release_2_2
+
+.PHONY: refusal-rate
+
+refusal-rate: mends-source
+	@for copy in $(REFUSAL_COPIES); do $(call mends_build,$$copy) || exit 1; done
+	@failed=; run=refusal_rate; for copy in $(REFUSAL_COPIES); do for period in $(MENDS_PERIODS); do \
+	    $(call mends_run,$$copy); \
+	    echo "$$copy at $$period ns:" $$(sed -n -E 's/^skew of ([0-9]) lane cycles, lanes 2 and 3 late, phase ([0-9.]+) ns: ([0-9]+) refusals.*/\1@\2:\3/p' $$log); \
+	    [ $$passed = 1 ] || failed="$$failed $$copy/$$period"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "REFUSAL RATE FAILED:$$failed"; exit 1; fi; \
+	echo "REFUSAL RATE PASSED"
