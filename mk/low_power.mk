@@ -39,7 +39,8 @@ LP_ORFS = $(MAKE) -j1 --no-print-directory -C $(WORK_HOME) -f $(FLOW_HOME)/Makef
 .PHONY: low-power low-power-source low-power-constraints-check low-power-synth low-power-floorplan \
         low-power-place low-power-cts low-power-route low-power-final low-power-eco low-power-function \
         low-power-early low-power-extras low-power-gate-check low-power-gate-check-test \
-        low-power-assertion-test low-power-assertion-case low-power-activity stage-times-test gate-lockstep macro-pin-timing
+        low-power-assertion-test low-power-assertion-case low-power-activity stage-times-test gate-lockstep macro-pin-timing \
+        eco-check-test
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -245,6 +246,33 @@ $(STAMP_DIR)/$(LP)_eco.done: $(STAMP_DIR)/$(LP)_eco.hash $(STAMP_DIR)/$(LP)_fina
 	$(LP_ECO_RUN) do-gds
 	@$(call lp_stage,closing ECO)
 	touch $@
+
+# flow/eco_check.tcl on the ECO's result must pass, and on a copy with one
+# rerouted net shorted onto its neighbour's wire (scripts/eco_check_bad.tcl)
+# it must stop with FLW-0975. Outside CI: it needs a routed ECO result.
+ECO_CHECK_TEST = $(LP_ECO)/eco_check_test
+
+eco-check-test:
+	@test -f $(LP_ECO)/6_1_fill.odb -a -f $(LP_ECO)/6_eco_nets.txt \
+	    || { echo "ECO CHECK TEST FAILED: no ECO result in $(LP_ECO)"; exit 1; }
+	@rm -rf $(ECO_CHECK_TEST) && mkdir -p $(ECO_CHECK_TEST)
+	@cp $(LP_ECO)/6_1_fill.odb $(LP_ECO)/6_eco_nets.txt $(ECO_CHECK_TEST)/
+	@cd $(PROJECT_ROOT) && ECO_CHECK_ODB=$(ECO_CHECK_TEST)/6_1_fill.odb ECO_CHECK_NETS=$(ECO_CHECK_TEST)/6_eco_nets.txt \
+	    ECO_CHECK_BAD=$(ECO_CHECK_TEST)/6_bad.odb openroad -no_init -no_splash -threads 4 -exit \
+	    scripts/eco_check_bad.tcl > $(ECO_CHECK_TEST)/bad.log 2>&1 && test -f $(ECO_CHECK_TEST)/6_bad.odb \
+	    || { tail -n 5 $(ECO_CHECK_TEST)/bad.log; echo "ECO CHECK TEST FAILED: no shorted copy"; exit 1; }
+	@for case in fill bad; do \
+	    RESULTS_DIR=$(ECO_CHECK_TEST) REPORTS_DIR=$(ECO_CHECK_TEST) ECO_DATABASE=6_$$case.odb ECO_NETS=6_eco_nets.txt \
+	        openroad -no_init -no_splash -threads 4 -exit $(PROJECT_ROOT)/flow/eco_check.tcl \
+	        > $(ECO_CHECK_TEST)/check_$$case.log 2>&1; echo $$? > $(ECO_CHECK_TEST)/check_$$case.rc; \
+	done; \
+	if [ "$$(cat $(ECO_CHECK_TEST)/check_fill.rc)" != 0 ]; then \
+	    tail -n 5 $(ECO_CHECK_TEST)/check_fill.log; echo "ECO CHECK TEST FAILED: the ECO's result failed"; exit 1; fi; \
+	grep -q "FLW-0975" $(ECO_CHECK_TEST)/check_bad.log && [ "$$(cat $(ECO_CHECK_TEST)/check_bad.rc)" != 0 ] \
+	    || { tail -n 5 $(ECO_CHECK_TEST)/check_bad.log; echo "ECO CHECK TEST FAILED: the shorted copy passed"; exit 1; }; \
+	grep -h "^Shorted\|^ECO check: [0-9]* markers" $(ECO_CHECK_TEST)/bad.log $(ECO_CHECK_TEST)/check_fill.log \
+	    $(ECO_CHECK_TEST)/check_bad.log; \
+	echo "ECO CHECK TEST PASSED: the ECO's result passes and the shorted copy stops with FLW-0975"
 
 # ------------------------------------------------------------------------------
 # Function and constraint checks, in CI
