@@ -256,8 +256,9 @@ eco-check-test:
 	@test -f $(LP_ECO)/6_1_fill.odb -a -f $(LP_ECO)/6_eco_nets.txt \
 	    || { echo "ECO CHECK TEST FAILED: no ECO result in $(LP_ECO)"; exit 1; }
 	@rm -rf $(ECO_CHECK_TEST) && mkdir -p $(ECO_CHECK_TEST)
-	@cp $(LP_ECO)/6_1_fill.odb $(LP_ECO)/6_eco_nets.txt $(ECO_CHECK_TEST)/
-	@cd $(PROJECT_ROOT) && ECO_CHECK_ODB=$(ECO_CHECK_TEST)/6_1_fill.odb ECO_CHECK_NETS=$(ECO_CHECK_TEST)/6_eco_nets.txt \
+	@cp $(LP_ECO)/6_1_fill.odb $(ECO_CHECK_TEST)/6_fill.odb
+	@cp $(LP_ECO)/6_eco_nets.txt $(ECO_CHECK_TEST)/
+	@cd $(PROJECT_ROOT) && ECO_CHECK_ODB=$(ECO_CHECK_TEST)/6_fill.odb ECO_CHECK_NETS=$(ECO_CHECK_TEST)/6_eco_nets.txt \
 	    ECO_CHECK_BAD=$(ECO_CHECK_TEST)/6_bad.odb openroad -no_init -no_splash -threads 4 -exit \
 	    scripts/eco_check_bad.tcl > $(ECO_CHECK_TEST)/bad.log 2>&1 && test -f $(ECO_CHECK_TEST)/6_bad.odb \
 	    || { tail -n 5 $(ECO_CHECK_TEST)/bad.log; echo "ECO CHECK TEST FAILED: no shorted copy"; exit 1; }
