@@ -1000,7 +1000,8 @@ database, whose netlist sign-off's equiv and rtl tie to this RTL.
        ns). On release 2.3's the relock run fails at 1.0 ns and passes at
        1.111 ns, where the search run fails. Sign-off's draw counted 28 as
        a survivor on release 2.2: mutants stayed open on its pending row
-       (M1)
+       (M1). On release 2.3's RTL the draw catches 28 with the skew run
+       (section 9)
 
 9 Release 2.3, deskew's search
 ==============================
@@ -1014,6 +1015,10 @@ the testbench copy's patch (patches/mends_bench.patch) beside the mends'
 runs, and make search-bench-before runs them on release 2.2's RTL, where
 each must fail at 1.111 ns. As in section 8, sign-off's bench, gate-level
 simulation and mutant draw run release 1.2's twelve runs and not these.
+The mutant draw on release 2.3's RTL catches 25 of 30, in CI on commit
+8674cb1 and in the sign-off run of release 2.3 (run 24): mutant 28, deskew's drain end inverted, which release 2.2's draw
+left alive (section 8, M2), is caught by the skew run of the twelve, and
+the survivors are release 2.1's five (4, 9, 13, 14 and 18).
 
 .. list-table::
    :header-rows: 1
@@ -1054,18 +1059,23 @@ simulation and mutant draw run release 1.2's twelve runs and not these.
        refusal in 780 cases at each period, lock again within 37.8 ns of a
        slip and 86.0 ns of a release
    * - W1
-     - A skew of 7 lane cycles with core_clk and the lane clocks at exactly
-       9:8. The leading slice holds its marker until the spread passes the
-       limit and gathers three words, which the drain after the refusal
-       removes at one word in nine cycles, so the next group passes during
-       that drain.
+     - core_clk at 1.111 ns, two lanes 5 or 6 lane cycles behind the other
+       two, all four at one phase (0.50 ns at 5, 0.20 ns at 6). The leading
+       slices hold their markers until the spread passes the limit and
+       gather about two words beyond the drain's one, which the drain
+       after the refusal removes at one word in nine cycles, close to a
+       whole marker period, so at some phases the next group passes during
+       the drain.
      - minor
-     - None. The refusal is counted once every two marker periods, on
-       release 2.2's RTL as on release 2.3's (11 in 20 periods with the
-       search run's lanes). At 1.111 ns, where the phases drift, and at 1.0
-       ns it is counted about once a marker period (19 to 21 in 20).
-     - A copy of the search run held at 9:8; not in the testbench copy.
-     - Listed; the search run checks the refusals at 1.111 and 1.0 ns only
+     - None. Release 2.2 has the same fault at the same phases. A drain
+       that ended at two words would be shorter, but the search would then
+       start with a word ahead of a marker, which section 4.2's bound on
+       the measured spread does not allow for.
+     - refusal_rate: skews of 4 to 7 lane cycles at four phases, by make
+       refusal-rate, outside CI.
+     - Fails at 1.111 ns on release 2.3 (12 and 11 refusals in 20 marker
+       periods) and on release 2.2 (15 and 14); the other 14 cases count
+       20 or 21, and every case at 1.0 ns. A listed miss
    * - W2
      - Lock after a slice reset with a marker left out takes longer than on
        release 2.2, since the search waits for a drain and a 7-cycle gap
@@ -1074,7 +1084,8 @@ simulation and mutant draw run release 1.2's twelve runs and not these.
      - None; the bound is 5 marker periods (100 ns).
      - search and search_random
      - At most 86.0 ns after a release at 9:8 (release 2.2: 70.8 ns in the
-       same cases)
+       same cases); at most 92.6 ns in a probe outside the testbench copy
+       that dropped a marker two groups after the release
    * - W3
      - The locked testbench's ring host drives its first byte
        DRIVE_NS after the call. A read started exactly DRIVE_NS before a

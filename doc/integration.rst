@@ -626,8 +626,8 @@ final database with sign-off's extraction and the grade's constraints, is
 ``doc/crossings_1ghz.rst``. Every synchronizer keeps at least 700 ps, 70% of
 the 1.0 ns period, from its first stage to its second.
 
-10 Releases 2.1 and 2.2, SRAM clocks gated
-==========================================
+10 Releases 2.1 to 2.3, SRAM clocks gated
+=========================================
 
 Release 2.1 is release 2.0, the 1.0 GHz grade, with each SRAM clock pin
 behind a clock gate that its macro's own enables open (Vendace-MRL
@@ -636,10 +636,18 @@ mended, each on inputs that the specification allows: the reset handshake of
 section 5.1 in every order (Vendace-MRL Specification, section 2.5), relock
 at the rated clock ratio (section 4.2), reads at the longest READ_LATENCY and
 PHY delay (sections 7.1 and 10.3), and a lowered tREFI or a REFRESH_EN clear
-with a refresh due (sections 10.3 and 10.4). Releases 1.1 to 2.1 carry the
-five faults. Either release takes the place of release 1.1 or 2.0 on the
-chip without any change there, and what follows holds for both unless a
+with a refresh due (sections 10.3 and 10.4). Release 2.3 is release 2.2
+with deskew's search mended, so that a skew of 2 lane cycles or less is never
+refused after a slip, a slice reset or a missing marker (section 4.2).
+Releases 1.1 to 2.1 carry the five faults, and releases 1.1 to 2.2 the
+search fault. Each release takes the place of release 1.1 or 2.0 on the chip
+without any change there, and what follows holds for all three unless a
 release is named.
+
+After a slice reset with a marker missing, release 2.3 can take one marker
+period more than release 2.2 to raise ``lnk_ready`` again (at most 86.0 ns
+after the release at 0.9 GHz, against 70.8 ns, in the testbench copy's
+search_random run).
 
 10.1 Clocks, pins and outline
 -----------------------------
@@ -656,7 +664,7 @@ arrivals are listed in section 10.4.
 10.2 Power and IR drop
 ----------------------
 
-Releases 2.1 and 2.2 are fed exactly as release 2.0 (section 9.3), from the same bumps
+Releases 2.1 to 2.3 are fed exactly as release 2.0 (section 9.3), from the same bumps
 on the same M9 straps, with the same grid below them. Their power on the
 workload and the drop that this feed gives are listed in section 10.4.
 
@@ -669,7 +677,7 @@ their ports and the shift timing are unchanged. In capture (``scan_en`` low)
 a macro is clocked only where its enable, set by the scanned state, is high,
 so a pattern generator must model the 19 gates as it models the 24
 elastic-buffer gates. The macros are on no chain and their contents after a
-test are undefined in both releases.
+test are undefined in all three releases.
 
 10.4 Power, drop, clock arrival and hand-off views
 --------------------------------------------------
@@ -683,37 +691,39 @@ Run                      Power at TT   VDD drop      VSS drop
 Run 14, release 2.0      127.3 mW      1.54%         1.73%
 Run 20, release 2.1      88.2 mW       0.94%         1.08%
 Run 22, release 2.2      88.5 mW       0.94%         1.05%
+Run 24, release 2.3      88.5 mW       0.94%         1.05%
 =======================  ============  ============  ============
 
-Four blocks of release 2.2 on the chiplet, one a link, draw 354.0 mW on
+Four blocks of release 2.3 on the chiplet, one a link, draw 354.0 mW on
 this workload in place of 509.2. The SRAMs' power rests on their typical-only views and is
 an estimate, as in section 9.3.
 
-Release 2.2's clock arrivals at its registers, from the project's clock
-report on run 22's final database (SS, 5% OCV):
+Release 2.3's clock arrivals at its registers, from the project's clock
+report on run 24's final database (SS, 5% OCV):
 
 ==========  =========  ======================  =====================  ==============
 Clock       Registers  Mean, without OCV (ps)  Latest, with OCV (ps)  Skew, with OCV
 ==========  =========  ======================  =====================  ==============
-core_clk    9,133      265.4                   303.2                  73.4 ps
-rx_clk0     920        162.1                   178.0                  42.7 ps
-rx_clk1     920        162.3                   176.8                  40.5 ps
-rx_clk2     920        163.5                   177.8                  41.1 ps
-rx_clk3     920        171.8                   199.1                  59.8 ps
+core_clk    9,136      262.8                   297.1                  66.0 ps
+rx_clk0     920        161.7                   178.4                  43.3 ps
+rx_clk1     920        162.1                   180.5                  44.7 ps
+rx_clk2     920        166.5                   180.3                  40.7 ps
+rx_clk3     920        170.1                   196.7                  57.0 ps
 ==========  =========  ======================  =====================  ==============
 
-The mean core_clk arrival is 1.2 ps earlier than release 2.0's (266.6 ps)
-and 14.7 ps earlier than release 2.1's (280.1 ps); the latest register's is
-0.3 ps earlier than release 2.0's with OCV (303.5 ps), within the insertion
-limit of 350 ps. The skew is 73.4 ps with OCV, with the SRAM clock pins
-inside the registers' span (-9.3 to +5.0 ps from their mean). A chip whose
-tree was balanced to release 2.0 sees release 2.2's registers at about the
-same time, and one balanced to release 2.1 sees them about 15 ps earlier:
+The mean core_clk arrival is 3.8 ps earlier than release 2.0's (266.6 ps),
+2.6 ps earlier than release 2.2's (265.4 ps, run 22) and 17.3 ps earlier
+than release 2.1's (280.1 ps); the latest register's is 6.4 ps earlier than
+release 2.0's with OCV (303.5 ps), within the insertion limit of 350 ps.
+The skew is 66.0 ps with OCV, with the SRAM clock pins inside the
+registers' span (-9.1 to +8.4 ps from their mean). A chip whose tree was
+balanced to release 2.0 or 2.2 sees release 2.3's registers about 3 to 4 ps
+earlier, and one balanced to release 2.1 sees them about 17 ps earlier:
 the port budgets are those of the Liberty models and the port table below,
 which carry the new arrivals, and the chip's timing is read again with
 them.
 
-Release 2.2's views are written by ``make low-power`` into
+Release 2.3's views are written by ``make low-power`` into
 ``build/views_low_power``: GDS, LEF, netlist, SPEF at SS and FF, and the
 constraints and Liberty model of each mode at SS and FF, each written in a
 session of its own and read back by the tool that uses it. The table below
@@ -721,6 +731,6 @@ is generated from them.
 
 .. include:: port_table_low_power.rst
 
-Release 2.2's crossing table, generated by ``make crossing-table`` from
-run 22's final database with sign-off's extraction and release
-2.2's constraints, is ``doc/crossings_low_power.rst``. Every synchronizer keeps at least 700 ps, 70% of the 1.0 ns period, from its first stage to its second.
+Release 2.3's crossing table, generated by ``make crossing-table`` from
+run 24's final database with sign-off's extraction and release
+2.3's constraints, is ``doc/crossings_low_power.rst``. Every synchronizer keeps at least 700 ps, 70% of the 1.0 ns period, from its first stage to its second.

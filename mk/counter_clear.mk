@@ -1,13 +1,13 @@
 # ==============================================================================
-# counter_clear.mk : release 1.2's patched copy, the base of release 2.2's
+# counter_clear.mk : release 1.2's patched copy, the base of release 2.3's
 # ==============================================================================
 
 # Release 1.1 stays buildable as it is. Release 1.2's change to its RTL,
-# bench, model and cases is a patch, applied here to a copy, on which release
-# 2.2's gated copy is built. Release 1.2 itself, that copy's synthesis and the
+# bench, model and cases is a patch, applied here to a copy, on which the
+# gated copy of releases 2.1 to 2.3 is built. Release 1.2 itself, that copy's synthesis and the
 # metal ECO on release 1.1's final database (eco/counter_clear/eco_*.tcl), is
-# rebuilt by 'make signoff' at commit 16cb3b6; release 2.2 does not need the
-# ECO, so it is no longer part of the build.
+# rebuilt by 'make signoff' at commit 16cb3b6; releases 2.2 and 2.3 do not
+# need the ECO, so it is no longer part of the build.
 CC_VARIANT = counter_clear
 CC_DIR     = $(PROJECT_ROOT)/build/$(CC_VARIANT)
 CC_SOURCE  = build/$(CC_VARIANT)/source

@@ -35,6 +35,8 @@ Run                    Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Over
 20 make low-power      sign-off OPEN, ECO  +52.3     0           +3.1       0         0      16,321
 21 make signoff        stopped, ECO        n/a       n/a         n/a        n/a       n/a    n/a
 22 make low-power      sign-off OPEN, ECO  +30.6     0           +5.5       0         0      16,329
+23 make low-power      stopped, route      n/a       n/a         n/a        0         n/a    n/a
+24 make low-power      sign-off OPEN, ECO  +40.6     0           +5.1       0         0      16,389
 =====================  ==================  ========  ==========  =========  ========  =====  ==========
 
 Run 01 timed ideal clocks. Run 02 was stopped during hold repair, with its
@@ -114,9 +116,26 @@ first with the RTL mends: SIGNOFF OPEN with only the mutant draw open on its
 listed with sign-off's figures on the low_power_eco variant. Release 2.2 is
 run 22's database.
 
+Run 23 is one ``make low-power`` from a fresh clone of commit a619bd9, the
+first with deskew's search mend. Its global route ended with no overflow and
+positive setup slack, and it was ended in its detailed route when the
+machine was replaced; its build folder did not survive, so it is listed
+with the overflow alone. Run 24 is one ``make low-power`` from a fresh clone
+of commit 8674cb1, whose RTL and flow inputs are run 23's. Its closing ECO
+stopped on four markers that the router's rule check reports at the edges
+of its tiles; the check was changed to find each marker again in a window
+around it (commit d10aeaa), and the target was started again in the same
+build folder, where only the ECO and what follows ran again: SIGNOFF OPEN
+with only the mutant draw open on its 'tool:' row (25 of 30), every own
+check met (core_clk skew 66.0 ps, the worst synchronizer 805.8 ps) and LOW
+POWER TARGET FAILED on the stage budget check alone, which reads only the
+second start. It is listed with sign-off's figures on the low_power_eco
+variant. Release 2.3 is run 24's database.
+
 ``runs/signoff.csv`` holds the figures of record, written by
 ``signoff run --record``: release 1.1's rows under ``vendace_mrl`` and release
 1.2's under ``vendace_mrl_counter_clear`` from run 09 (run 12 wrote them again,
 equal row for row), release 2.0's under ``vendace_mrl_1ghz`` from run
-14, and release 2.2's under ``vendace_mrl_1ghz_low_power`` from run 22 (run
-20's rows, release 2.1's, before it, and run 17's before those).
+14, and release 2.3's under ``vendace_mrl_1ghz_low_power`` from run 24 (run
+22's rows, release 2.2's, before it, then run 20's, release 2.1's, and run
+17's before those).

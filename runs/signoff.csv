@@ -34,19 +34,19 @@ vendace_mrl_1ghz,wire_length_um,534506
 vendace_mrl_1ghz_low_power,bench_cycles_per_completion,3.59
 vendace_mrl_1ghz_low_power,bench_ingress_latency_cycles,12
 vendace_mrl_1ghz_low_power,bench_read_to_response_cycles,5
-vendace_mrl_1ghz_low_power,cell_area_um2,10267.7
+vendace_mrl_1ghz_low_power,cell_area_um2,10327.4
 vendace_mrl_1ghz_low_power,core_area_um2,31522
 vendace_mrl_1ghz_low_power,die_area_um2,33592.3
-vendace_mrl_1ghz_low_power,excepted_endpoints,2828
+vendace_mrl_1ghz_low_power,excepted_endpoints,2840
 vendace_mrl_1ghz_low_power,exceptions,36
-vendace_mrl_1ghz_low_power,hold_slack_ns,0.005493
+vendace_mrl_1ghz_low_power,hold_slack_ns,0.00514
 vendace_mrl_1ghz_low_power,max_delays_ns,1.5
 vendace_mrl_1ghz_low_power,period_ns,1
-vendace_mrl_1ghz_low_power,power_mw,88.5028
-vendace_mrl_1ghz_low_power,setup_slack_ns,0.030587
-vendace_mrl_1ghz_low_power,synth_cells,63468
-vendace_mrl_1ghz_low_power,timed_endpoints,55268
-vendace_mrl_1ghz_low_power,wire_length_um,528498
+vendace_mrl_1ghz_low_power,power_mw,88.5
+vendace_mrl_1ghz_low_power,setup_slack_ns,0.040573
+vendace_mrl_1ghz_low_power,synth_cells,63665
+vendace_mrl_1ghz_low_power,timed_endpoints,55280
+vendace_mrl_1ghz_low_power,wire_length_um,537353
 vendace_mrl_counter_clear,bench_cycles_per_completion,3.59
 vendace_mrl_counter_clear,bench_ingress_latency_cycles,12
 vendace_mrl_counter_clear,bench_read_to_response_cycles,5

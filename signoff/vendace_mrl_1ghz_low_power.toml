@@ -8,7 +8,7 @@ design  = "build/low_power/design.json"
 # The design is the gated copy of the sources (release 1.2's patched copy with
 # patches/low_power.patch, patches/mends_rtl.patch and
 # patches/deskew_search.patch) with core_clk at the grade's period, and its
-# bench is release 1.2's testbench copy with the mends' six runs
+# bench is release 1.2's testbench copy with the mends' and search runs
 # (patches/mends_bench.patch), of which sign-off runs the twelve runs of
 # release 1.2's copy. The flow's result is the low_power variant and the
 # closing ECO's the low_power_eco variant, both from release 2.3's own
@@ -25,12 +25,12 @@ gds   = "build/flow/results/asap7/vendace_mrl/$variant/6_final.gds"
 # Drop-in frame
 # ------------------------------------------------------------------------------
 
-# Release 2.2 takes release 1.1's place on the chip. Its pin frame (die, rows
+# Release 2.3 takes release 1.1's place on the chip. Its pin frame (die, rows
 # and pins) is written from release 1.1's final database and committed.
 [frozen]
 start  = "frame/release_1_1/vendace_mrl_frame.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.2 is a drop-in for release 1.1: same outline, pins, power pins and pin order"
+reason = "release 2.3 is a drop-in for release 1.1: same outline, pins, power pins and pin order"
 
 # ------------------------------------------------------------------------------
 # Macros

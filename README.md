@@ -13,9 +13,9 @@ OpenROAD-flow-scripts.
 
 [![Layout of vendace_mrl, release 2.2](doc/layout_small.png)](doc/layout_2_2.png)
 
-The picture shows release 2.2, the grade with its SRAM clocks gated and the RTL mends: the final database of run 22 (commit 7eee003, low_power_eco variant), drawn by `scripts/layout_picture.py` at 600 pixels with the 19 SRAM clock gates marked as circles beside their macros' clock pins (`make picture PICTURE_GATES=1`). Full-size pictures: [release 2.2](doc/layout_2_2.png) (run 22), [release 2.1](doc/layout_2_1.png) (run 20), [release 2.0](doc/layout_2_0.png) (run 14), [release 1.2](doc/layout.png) (run 09, with the ECO's cells marked) and [release 1.1](doc/layout_1_1.png) (run 09). Each unit's registers have their own colour (only registers keep their unit's name in the flat netlist, so other cells are grey), and the macros are outlined and labelled. The four receive slices lie along the west edge with deskew (yellow) beside them and frame check (red) to their east, around the light grey oval of frame check's CRC-32 engine (`u_frame_check.u_crc`, about 3,400 XOR2 and XNOR2 cells and no register). The write buffer's two macros stand at the north-east, the request table west of the centre and the reorder buffer's eight register files as four pairs south-east of the centre, with the DFI interface (green) along the east and south edges. From release 2.0, the 304 bank-state registers of `u_scheduler.g_bank` (dark red) form one block beside the scheduler's cluster (blue), where the placement anchored them, instead of a band along the west edge.
+The picture shows release 2.3, the grade with its SRAM clocks gated, the RTL mends and deskew's search mend: the final database of run 24 (commit 8674cb1 with the ECO check of d10aeaa, low_power_eco variant), drawn by `scripts/layout_picture.py` at 600 pixels with the 19 SRAM clock gates marked as circles beside their macros' clock pins (`make picture PICTURE_GATES=1`). Full-size pictures: [release 2.3](doc/layout_2_3.png) (run 24), [release 2.2](doc/layout_2_2.png) (run 22), [release 2.1](doc/layout_2_1.png) (run 20), [release 2.0](doc/layout_2_0.png) (run 14), [release 1.2](doc/layout.png) (run 09, with the ECO's cells marked) and [release 1.1](doc/layout_1_1.png) (run 09). Each unit's registers have their own colour (only registers keep their unit's name in the flat netlist, so other cells are grey), and the macros are outlined and labelled. The four receive slices lie along the west edge with deskew (yellow) beside them and frame check (red) to their east, around the light grey oval of frame check's CRC-32 engine (`u_frame_check.u_crc`, about 3,400 XOR2 and XNOR2 cells and no register). The write buffer's two macros stand at the north-east, the request table west of the centre and the reorder buffer's eight register files as four pairs south-east of the centre, with the DFI interface (green) along the east and south edges. From release 2.0, the 304 bank-state registers of `u_scheduler.g_bank` (dark red) form one block beside the scheduler's cluster (blue), where the placement anchored them, instead of a band along the west edge.
 
-**Status.** Five releases have been built from this repository. Release 2.2 is the one handed on; the others are left as they are and carry the five RTL faults that release 2.2 mends.
+**Status.** Six releases have been built from this repository. Release 2.3 is the one handed on; the others are left as they are. Releases 1.1 to 2.1 carry the five RTL faults that release 2.2 mends, and releases 1.1 to 2.2 carry deskew's search fault, which release 2.3 mends.
 
 | Release | What it is | Rebuilt by | Configuration | Verdict |
 |---|---|---|---|---|
@@ -23,65 +23,69 @@ The picture shows release 2.2, the grade with its SRAM clocks gated and the RTL 
 | 1.2 | release 1.1 with the counter clear, an ECO on its routed database | `make signoff` at commit 16cb3b6 | `signoff/vendace_mrl_counter_clear.toml` | **SIGNOFF OPEN**: `equiv` open on a 'tool:' row (runs 09 and 12); carries the five faults |
 | 2.0 | release 1.2's function at 1.0 GHz, implemented again from synthesis in release 1.1's outline and pins | `make grade` | `signoff/vendace_mrl_1ghz.toml` | **SIGNOFF PASS** (run 14); carries the five faults |
 | 2.1 | release 2.0 with each SRAM clock pin behind a clock gate that its macro's own enables open, a drop-in for releases 1.1 and 2.0 | `make low-power` at commit 63daba1 | `signoff/vendace_mrl_1ghz_low_power.toml` | **SIGNOFF OPEN**: mutants open on a 'tool:' row (run 20); carries the five faults |
-| 2.2 | release 2.1 with the five RTL faults mended, laid out anew, the same drop-in | `make low-power` | `signoff/vendace_mrl_1ghz_low_power.toml` | **SIGNOFF OPEN**: mutants open on a 'tool:' row (run 22) |
+| 2.2 | release 2.1 with the five RTL faults mended, laid out anew, the same drop-in | `make low-power` at commit 52059cd | `signoff/vendace_mrl_1ghz_low_power.toml` | **SIGNOFF OPEN**: mutants open on a 'tool:' row (run 22); carries deskew's search fault |
+| 2.3 | release 2.2 with deskew's search mended, laid out anew, the same drop-in | `make low-power` | `signoff/vendace_mrl_1ghz_low_power.toml` | **SIGNOFF OPEN**: mutants open on a 'tool:' row (run 24) |
 
 What is open:
 
-- Release 2.2 is not signed off. Its sign-off run (run 22, `runs/22_mended_release.rst`) gives SIGNOFF OPEN with one open item, the mutant draw, on a 'tool:' row in `tb/pending`: 24 of 30 mutants caught (the control draw 20 of 20). Two survivors, a read gate's test enable stuck at 1 and a register file's read enable stuck at 1, change only the clock pin of a register file at edges where its read enable is low, so no output changes, but the check's analysis counts the gated clock pin as a change and its equivalence proof stops at its time limit; counted as caught, they would bring the draw to 26 of 30, above its bar of 85%. `make gate-lockstep` stands in for them: all twelve bench runs with each edit on every reorder-buffer register file beside an ungated twin read equal data, and the same check fails with the read gates held shut. Three survivors are release 2.0's equivalent mutants (Vendace-MRL Design Review, section 4). The sixth, mutant 28, ends deskew's drain at the wrong test, so that lock returns one marker period late after a loss with the buffers low; the relock run of the testbench copy catches it (`make mends-drain-test`), but sign-off's design check takes at most twelve runs, so its draw runs release 1.2's twelve and not the relock run (Design Review, section 8, M2). The bench is locked, so the twelve runs gained no test: 4, 9, 13, 14, 18 and 28 are listed misses.
-- Release 2.2 meets every other target in run 22, its own checks and stage budgets too. The weaknesses that are known and not mended are listed in its run record (section 7): setup keeps +30.6 ps at SS, 21.7 ps less than release 2.1; the placement came within 0.6 minutes of its budget beside CI; and sign-off's bench, gate-level simulation and mutant draw do not run the mends' five runs, which run on the RTL alone (`make mends-bench`), with `equiv` and `rtl` tying the netlists to that RTL.
+- Release 2.3 is not signed off. Its sign-off run (run 24, `runs/24_search_release.rst`) gives SIGNOFF OPEN with one open item, the mutant draw, on a 'tool:' row in `tb/pending`: 25 of 30 mutants caught (the control draw 20 of 20). Two survivors, a read gate's test enable stuck at 1 and a register file's read enable stuck at 1, change only the clock pin of a register file at edges where its read enable is low, so no output changes, but the check's analysis counts the gated clock pin as a change and its equivalence proof stops at its time limit; counted as caught, they would bring the draw to 27 of 30, above its bar of 85%. `make gate-lockstep` stands in for them: all twelve bench runs with each edit on every reorder-buffer register file beside an ungated twin read equal data, and the same check fails with the read gates held shut. Three survivors are release 2.0's equivalent mutants (Vendace-MRL Design Review, section 4). The bench is locked, so the twelve runs gained no test: 4, 9, 13, 14 and 18 are listed misses. Mutant 28, deskew's drain end inverted, which survived release 2.2's draw, is caught by the skew run on release 2.3's RTL.
+- Release 2.3 meets every other target in run 24 and its own checks, but not the run-time target as one run: its closing ECO stopped on four false markers of the router's rule check, the check was changed (commit d10aeaa, `make eco-check-test`), and the target was started again in the same build folder, so the stage budget check read the second start alone and failed. Every stage kept within its budget read from the stage log, and a single start from a clean checkout was not run. The weaknesses that are known and not mended are listed in its run record (section 7): hold keeps +5.1 ps at FF; the ECO's rule check now leaves out a marker that a window of 2 um around it does not show again; and sign-off's bench, gate-level simulation and mutant draw do not run the mends' and search runs, which run on the RTL alone (`make mends-bench`), with `equiv` and `rtl` tying the netlists to that RTL.
+- Release 2.2 is not signed off: its sign-off run (run 22) gave SIGNOFF OPEN on the same 'tool:' row, with 24 of 30 mutants caught (run 20's five survivors and mutant 28, which the relock run of the testbench copy catches, `make mends-drain-test`; Design Review, section 8, M2). It met every other target (`runs/22_mended_release.rst`).
+- Releases 1.1 to 2.2 carry deskew's search fault, on inputs that the specification allows, and are left as they are: after held markers were discarded (for the spread, an overflow or another slice in reset) the search went on over the words left behind them, and at 0.9 GHz LOCK_REFUSED counted at a skew of 2 lane cycles or less, in about 2 to 4% of slips and resets, and a drain could end inside a marker group. Release 2.3 mends it (`patches/deskew_search.patch`, Vendace-MRL Design Review, section 9). The search and search_random runs of the testbench copy fail on release 2.2's RTL at 1.111 ns (`make search-bench-before`) and pass on release 2.3's at 1.111 and 1.0 ns: no refusal in 780 cases at each period, lock again within 37.8 ns of a slip and 86.0 ns of a release. Known gaps: at 0.9 GHz a skew of 5 or 6 lane cycles is refused only about once every two marker periods at some phases, on release 2.2's RTL as on release 2.3's, since the drain after a refusal takes about a marker period; `make refusal-rate` keeps the case and fails (12 and 11 refusals in 20 periods on release 2.3, 15 and 14 on release 2.2; Design Review, section 9, W1). Lock after a slice reset with a marker missing can take one marker period more than on release 2.2 (at most 86.0 ns against 70.8 in search_random's cases).
 - Releases 1.1, 1.2, 2.0 and 2.1 carry five RTL faults, each on inputs that the specification allows, and are left as they are: a lowered TREFI stops refresh for up to 65,536 cycles; a slice reset and a core reset a few cycles apart can leave a slice in reset until the next reset; more than 32 reads between their RDA and their data (READ_LATENCY plus the PHY's delay above 60 cycles) hang the block; deskew can refuse lock at no skew, for as long as the clocks keep their rated ratio at certain phases; and clearing REFRESH_EN while a refresh is due can merge an ACT into a REF. Release 2.2 mends all five (`patches/mends_rtl.patch`, Vendace-MRL Design Review, section 8). Each has a run in the testbench copy (`patches/mends_bench.patch`: refresh_lowered, refresh_disable, reset_overlap, read_in_flight and relock), since the testbench files are locked. `make mends-bench` passes all seventeen runs on release 2.2's copy at 1.111 and 1.0 ns with the figures unchanged (3.59 cycles a completion, read data to response in 5 cycles, ingress 12 cycles port to port), and `make mends-bench-before` shows each new run failing without the mends; CI runs both. Known gaps of the mends: a slice reset followed by a core reset a few cycles later costs one overflow before the relock (Specification, section 2.5), skews of 5 to 7 lane cycles were not run against the new refusal rule, and the REFRESH_EN run meets the faulty cycle in 4 of its 48 attempts at each period. A reading of the mended RTL for the same causes elsewhere found one more case, a REF picked in the cycle after a TRFC write, which loads the former tRFC; the Specification now states when a timing write is in force (section 10.4), and no RTL was changed for it (Design Review, section 8, F7).
-- No flow step places a synchronizer's two flops side by side. The flow of releases 2.1 and 2.2 bounds each first-to-second path at 150 ps during its repairs, and releases 1.1, 1.2 and 2.0 leave the pair to the placer. The worst first-to-second slack after routing is 912.5 ps against 778 in releases 1.1 and 1.2 (run 09), 764.2 ps against 700 in release 2.0 (run 14), 784.7 ps against 700 in release 2.1 (run 20) and 753.8 ps against 700 in release 2.2 (run 22).
+- No flow step places a synchronizer's two flops side by side. The flow of releases 2.1 to 2.3 bounds each first-to-second path at 150 ps during its repairs, and releases 1.1, 1.2 and 2.0 leave the pair to the placer. The worst first-to-second slack after routing is 912.5 ps against 778 in releases 1.1 and 1.2 (run 09), 764.2 ps against 700 in release 2.0 (run 14), 784.7 ps against 700 in release 2.1 (run 20), 753.8 ps against 700 in release 2.2 (run 22) and 805.8 ps against 700 in release 2.3 (run 24).
 - Release 1.2 is not signed off. Its one open item, listed in `tb/pending` with a reason that starts with 'tool:', is a limit of the sign-off command's equivalence check: `equiv` leaves the 32 next states of the CRC state register `u_frame_check.crc_state` undecided between the patched synthesis and the ECO's netlist. The resynthesis maps the CRC's XOR network differently from release 1.1's, and the check's SAT sweep does not decide two unlike XOR trees of 544 inputs. It proves the other 12,842 registers. The project's own `make register-equiv` stands in for the 32: it builds both netlists' cones of those registers back to registers and ports, and proves them equal by BDD (ABC's `collapse`) in about 10 seconds. It failed, as it must, on a copy of the netlist with one XOR2 of the CRC swapped for an XNOR2. Run 12 tried the row again, and so did run 21 with signoff 1.6d (`runs/21_release_1_2_equiv.rst`): `equiv` left the same 32 next states undecided, so the row stays.
 - Release 2.1 is not signed off: its sign-off run (run 20) gave SIGNOFF OPEN on the same 'tool:' row, with 25 of 30 mutants caught (survivors 4, 9, 13, 14 and 18). It met every other target (`runs/20_low_power_release.rst`).
 - Release 2.0 has no open item. Its equivalence check against its own synthesis proves all 12,874 registers, so it needs no tool row. The weaknesses that are known and not mended are listed in its run record (`runs/14_grade_release.rst`, section 7).
 
-Which command rebuilds which release: `make signoff` rebuilds release 1.1, `make grade` release 2.0 and `make low-power` release 2.2, each from a clean checkout. Release 1.2 is `make signoff` at commit 16cb3b6, which also runs its counter clear ECO on release 1.1's final database, and release 2.1 is `make low-power` at commit 63daba1. Release 2.2 needs no ECO on another release's database, so the counter clear ECO's scripts (`eco/counter_clear/eco_*.tcl`) stay in the tree outside the build and CI. Its RTL patch stays in use as the base of release 2.2's copy, and CI still runs the function checks of release 1.2's patched copy with `signoff/vendace_mrl_counter_clear.toml`. `scripts/release_inputs.sh` computes the content hash on which each of the 14 flow and ECO stages of releases 1.1 and 2.0 is rebuilt. The hashes, with release 1.2's two, were equal at commits 45ea35b (release 2.0), 63daba1 (release 2.1's run) and 25ca178, and the commits after it up to 16cb3b6 change documents and records alone, so their databases, verdicts and figures of record stand as runs 09, 12 and 14 left them. At commit 7eee003 the Gray pointer comments in both constraint files changed, and the constraint files are inputs of every stage, so all 14 hashes differ from 16cb3b6's and `make signoff` and `make grade` would run both releases again from synthesis. The change is in comments alone; that rerun has not been made.
+Which command rebuilds which release: `make signoff` rebuilds release 1.1, `make grade` release 2.0 and `make low-power` release 2.3, each from a clean checkout. Release 1.2 is `make signoff` at commit 16cb3b6, which also runs its counter clear ECO on release 1.1's final database, release 2.1 is `make low-power` at commit 63daba1 and release 2.2 is `make low-power` at commit 52059cd. Releases 2.2 and 2.3 need no ECO on another release's database, so the counter clear ECO's scripts (`eco/counter_clear/eco_*.tcl`) stay in the tree outside the build and CI. Its RTL patch stays in use as the base of release 2.3's copy, and CI still runs the function checks of release 1.2's patched copy with `signoff/vendace_mrl_counter_clear.toml`. `scripts/release_inputs.sh` computes the content hash on which each of the 14 flow and ECO stages of releases 1.1 and 2.0 is rebuilt. The hashes, with release 1.2's two, were equal at commits 45ea35b (release 2.0), 63daba1 (release 2.1's run) and 25ca178, and the commits after it up to 16cb3b6 change documents and records alone, so their databases, verdicts and figures of record stand as runs 09, 12 and 14 left them. At commit 7eee003 the Gray pointer comments in both constraint files changed, and the constraint files are inputs of every stage, so all 14 hashes differ from 16cb3b6's and `make signoff` and `make grade` would run both releases again from synthesis. The change is in comments alone; that rerun has not been made.
 
 Release 1.1 stays as it was signed off in run 08, and release 1.2 as it was made in run 09. Run 12 (`runs/12_release_rebuild.rst`) rebuilt both from a fresh clone of commit 638d3eb: both verdicts came out again, and the 32 figures of record of the two releases equal run 09's row for row. Release 1.0 was run 06's database, which was not signed off.
 
-## Releases 2.1 and 2.2: SRAM clocks gated, and the RTL mends
+## Releases 2.1 to 2.3: SRAM clocks gated, and the RTL mends
 
-Release 2.2 is release 2.1 with the five RTL faults mended (Vendace-MRL Design Review, section 8), synthesized and laid out anew by the same flow. Release 2.1 is release 2.0, the 1.0 GHz grade, with every SRAM clock pin behind a clock gate that its macro's own enables open, to bring the power on the random-read workload under 95 mW. Its function, clocks, outline, pins (power pins too) and pin order are release 2.0's, so it drops into the place of release 1.1 or 2.0. Its limits (`signoff/vendace_mrl_1ghz_low_power.limits.toml`) are the grade's with a `power_mw` goal of at most 95 mW, taken at TT over the whole workload run. The plan is `doc/low_power_plan.rst` (Vendace-MRL Release 2.1 Implementation Plan), the gates are specified in the Vendace-MRL Specification, section 8.4, and the integration notes give what changes for the chip (Vendace-MRL Integration Notes, section 10). Release 2.2 keeps release 2.1's function, clocks, outline, pins and limits, and its flow is release 2.1's.
+Release 2.3 is release 2.2 with deskew's search mended (Vendace-MRL Design Review, section 9), and release 2.2 is release 2.1 with the five RTL faults mended (section 8), each synthesized and laid out anew by the same flow. Release 2.1 is release 2.0, the 1.0 GHz grade, with every SRAM clock pin behind a clock gate that its macro's own enables open, to bring the power on the random-read workload under 95 mW. Its function, clocks, outline, pins (power pins too) and pin order are release 2.0's, so it drops into the place of release 1.1 or 2.0. Its limits (`signoff/vendace_mrl_1ghz_low_power.limits.toml`) are the grade's with a `power_mw` goal of at most 95 mW, taken at TT over the whole workload run. The plan is `doc/low_power_plan.rst` (Vendace-MRL Release 2.1 Implementation Plan), the gates are specified in the Vendace-MRL Specification, section 8.4, and the integration notes give what changes for the chip (Vendace-MRL Integration Notes, section 10). Releases 2.2 and 2.3 keep release 2.1's function, clocks, outline, pins and limits, and their flow is release 2.1's.
 
 How they are built:
 
 - **RTL.** `patches/low_power.patch` goes on top of release 1.2's patched copy, in `build/low_power/source`; `rtl/` and the counter clear patch are untouched, so releases 1.1, 1.2 and 2.0 keep their inputs. Each SRAM wrapper gates each clock pin through the project's clock-gate wrapper and takes the gate's enable as a port (19 gates: the read and write clocks of the eight reorder-buffer register files, the request table and the two write-buffer macros). Each wrapper asserts at every rising edge that a macro enable implies its gate enable. The reorder buffer's read enables come from head ready bits registered a cycle early, since the 128-to-1 select of ready bits left too little of the cycle for the gate's enable; read data still reaches the response in 5 cycles. The receive slices hold their write pointers in Gray code alone, so each synchronizer samples `write_gray` and no merged register needs a crossing entry. Each gate's test enable is `scan_en`: 0 in `func`, 1 in `shift`, so the macros are clocked every shift cycle as in release 2.0 (Vendace-MRL Specification, section 8.4).
 - **Clock hooks.** `flow/pre_cts_low_power.tcl` and `flow/post_cts_low_power.tcl`, read only by the low_power variant, place each gate beside its macro with a BUFx4 after it, hang the gate on the core tree, through a tap buffer of its own so that the registers' branch keeps its load, where the pin's arrival comes nearest the registers' mean, and stop the run if a pin lies more than 40 ps from it (FLW-0998). Three further steps came from run 17's two misses (plan, section 6): each synchronizer's first-to-second data path is bounded at 150 ps in the flow's constraints alone, so that the repairs keep its stages together; a tree buffer that drives only leaf buffers and lies more than 20 um from them moves to their centre, with any dummy load on its net; and a pin left more than 10 ps early by the tap gets a BUFx2 delay buffer where that brings it nearer the mean. `scripts/sram_gate_check.tcl` fails unless each of the 19 pins is driven through buffers by a gate of its own, clocked from core_clk, with an enable from the logic and its test enable from `scan_en`; it fails on release 2.0's database on all 19 pins.
 - **RTL mends (release 2.2).** `patches/mends_rtl.patch` goes on top of `patches/low_power.patch` in the same gated copy: the refresh count compared with >= so that a lowered tREFI requests a REF at once; a refresh request held pending, with the ACT class closed, until its REF issues, also across a REFRESH_EN clear; an elastic-buffer side that keeps what it has seen of the other side's level since it entered reset in either role; the DFI in-flight read FIFO at 34 entries, enough for READ_LATENCY 31, a 32-cycle PHY and an RDA every two cycles; and deskew keeping a marker that reaches its head as a drain ends, counting a refusal only once every slice has shown a marker within 12 core cycles. The Specification states the mended rules (sections 2.5, 4.2, 7.1, 10.3 and 10.4). The testbench copy takes `patches/mends_bench.patch`, with the five runs and the core clock's edges at absolute times, so that the relock run can hold 9:8 exactly.
+- **Deskew's search mend (release 2.3).** `patches/deskew_search.patch` goes on top of the RTL mends: a search whose 12-cycle window closes without a lock or a refusal discards every head and drains, and a drain ends only when every buffer holds one word or less and no marker has left any buffer for 7 core cycles, so that every search starts between two marker groups (Specification, section 4.2). The testbench copy gains the search run (slips that leave 2 lane cycles of skew, slice resets with a marker left out, and skews of 4 to 7 lane cycles), the search_random run (40 random tolerated lane sets of 12 slips, resets and missing markers each, at exactly 9:8) and the refusal_rate run, and its lane driver can leave out one marker.
 - **Grid.** Release 2.0's grid, the M7 pair included: the drop estimate without the pair was within the limit, but keeping it leaves the floorplan stage equal to release 2.0's (plan, section 8).
 - **VT.** As release 2.0: no VT swap for leakage, which could gain at most 1.5 mW.
 
-Run 22 (`runs/22_mended_release.rst`) is one `make low-power` in a fresh clone of commit 7eee003 with an empty build folder, the first with the mends. It ended after 2 h 21 min with LOW POWER TARGET PASSED: every stage within its budget, the views, own checks, gate check and comparisons passing, and SIGNOFF OPEN with the mutant draw alone open on its 'tool:' row. Release 2.1 is run 20 (`runs/20_low_power_release.rst`), one `make low-power` in a fresh clone of commit 63daba1, with the same verdict. Runs 15 to 19 led to it: run 15 was ended by a machine shutdown in its detailed route, run 16 was stopped once its clock tree showed a branch made late by the gates, which the tap buffers cure, run 17 (`runs/17_low_power_clean.rst`) missed core_clk's skew by 0.1 ps and one synchronizer's first-to-second slack by 4.8 ps, and run 19 (`runs/19_low_power_steps.rst`) mended the synchronizer but its buffer move passed by the buffer that made the skew, whose net also fed a dummy load; run 20's hook moves that buffer with its dummy load.
+Run 24 (`runs/24_search_release.rst`) is one `make low-power` in a fresh clone of commit 8674cb1 with an empty build folder, the first with deskew's search mend to reach sign-off (run 23, from commit a619bd9, was ended in its detailed route when the machine was replaced). Its closing ECO stopped on four markers that the router's rule check reports only at the edges of its tiles; the check now finds each marker again in a window around it (commit d10aeaa), and the target was started again in the same build folder, where only the ECO and what follows ran again. It ended with SIGNOFF OPEN with the mutant draw alone open on its 'tool:' row, the views, own checks, gate check and comparisons passing, and LOW POWER TARGET FAILED on the stage budget check alone, which reads the second start only and found no end for the stages before the ECO; read from the log, every stage kept within its budget. Release 2.2 is run 22 (`runs/22_mended_release.rst`), one `make low-power` in a fresh clone of commit 7eee003, which ended with LOW POWER TARGET PASSED after 2 h 21 min and the same sign-off verdict. Release 2.1 is run 20 (`runs/20_low_power_release.rst`), one `make low-power` in a fresh clone of commit 63daba1, with the same verdict. Runs 15 to 19 led to it: run 15 was ended by a machine shutdown in its detailed route, run 16 was stopped once its clock tree showed a branch made late by the gates, which the tap buffers cure, run 17 (`runs/17_low_power_clean.rst`) missed core_clk's skew by 0.1 ps and one synchronizer's first-to-second slack by 4.8 ps, and run 19 (`runs/19_low_power_steps.rst`) mended the synchronizer but its buffer move passed by the buffer that made the skew, whose net also fed a dummy load; run 20's hook moves that buffer with its dummy load.
 
-The table gives each target of release 2.2 with the figure measured in run 22 (commit 7eee003, `signoff/vendace_mrl_1ghz_low_power.toml` and the own checks on the low_power_eco database), beside release 2.1's from run 20. Timing figures are at SS with 5% OCV unless stated. Figures that rest on the SRAMs' typical-only views are estimates.
+The table gives each target of release 2.3 with the figure measured in run 24 (commit 8674cb1 with the ECO check of d10aeaa, `signoff/vendace_mrl_1ghz_low_power.toml` and the own checks on the low_power_eco database), beside release 2.2's from run 22. Timing figures are at SS with 5% OCV unless stated. Figures that rest on the SRAMs' typical-only views are estimates.
 
-| Target | Specification | Measured, run 22, release 2.2 | Release 2.1, run 20 | Check |
+| Target | Specification | Measured, run 24, release 2.3 | Release 2.2, run 22 | Check |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: mutants alone, on its 'tool:' row (24 of 30) | SIGNOFF OPEN: the same row (25 of 30) | `signoff run` |
-| Power | at most 95 mW at TT on the workload | 88.5 mW (estimate) | 88.2 mW | `signoff` power |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: mutants alone, on its 'tool:' row (25 of 30) | SIGNOFF OPEN: the same row (24 of 30) | `signoff run` |
+| Power | at most 95 mW at TT on the workload | 88.5 mW (estimate) | 88.5 mW | `signoff` power |
 | SRAM clock gates | each of the 19 macro clock pins behind a gate of its own, test enable from `scan_en` | 19 of 19 | 19 of 19 | `make low-power-gate-check` |
 | Drop-in frame | outline, ports, pins (power pins too) and pin order of release 1.1 | `[frozen]`: 0 changes; abstract and database equal to release 1.1's | the same | `signoff` frozen; `make lef-compare`, `make frame-compare` |
-| Setup, both modes | slack at least 0 | func +30.6 ps, shift +242.9 ps at SS; +129.9 at TT, +117.7 at FF | func +52.3 ps at SS | `signoff` slack |
-| Hold, both modes | slack at least 0, 10 ps uncertainty | +5.5 ps at FF, +14.2 at TT, +20.6 at SS | +3.1 ps at FF | `signoff` slack |
-| Gate enables | setup and hold met in both modes | setup at least 161.0 ps at SS, hold at least 140.2 ps at FF | 154.8 and 153.5 ps | `signoff` slack; `make macro-pin-timing` |
-| Hold at the SRAM inputs | at least 0 at FF | at least +6.2 ps, with the flow's extraction | +3.1 ps | same |
-| core_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 303.2 ps and 73.4 ps | 320.3 and 69.9 ps | `scripts/clock_report.tcl` |
-| core_clk skew with the SRAM clock pins | at most 80 ps | 73.4 ps: the pins lie within the registers' span, -9.3 to +5.0 ps from their mean | 69.9 ps (-9.1 to +18.8) | same |
-| rx_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 176.8 to 199.1 ps, skew 40.5 to 59.8 ps | 179.5 to 183.2 ps, skew 40.3 to 44.5 ps | same |
-| SRAM clock pins | slew at most 60 ps (TT) | 42.1 to 44.8 ps | 42.4 to 44.9 ps | same |
-| Gray pointer bits | each under 500 ps, spread within 100 ps | worst 137.9 ps, spread at most 60.8 ps | worst 145.7, spread 63.3 | `scripts/crossing_report.tcl`, `doc/crossings_low_power.rst` |
-| Synchronizer first-to-second slack | at least 70% of the capturing period | at least 753.8 ps against 700 (core), 1,106.2 against 875 (rx), 3,773.0 against 2,800 (ring) | 784.7 ps (core) | same |
-| SLVT share | at most 28% of cells | 5.66% | 4.98% | `scripts/vt_share.tcl` |
-| Utilization | 52% within 2 points | 52.28% | 52.25% | `scripts/utilization.tcl` |
+| Setup, both modes | slack at least 0 | func +40.6 ps, shift +286.3 ps at SS; +131.5 at TT, +119.5 at FF | func +30.6 ps at SS | `signoff` slack |
+| Hold, both modes | slack at least 0, 10 ps uncertainty | +5.1 ps at FF, +14.3 at TT, +24.7 at SS | +5.5 ps at FF | `signoff` slack |
+| Gate enables | setup and hold met in both modes | setup at least 190.6 ps at SS, hold at least 144.0 ps at FF | 161.0 and 140.2 ps | `signoff` slack; `make macro-pin-timing` |
+| Hold at the SRAM inputs | at least 0 at FF | at least +5.1 ps, with the flow's extraction | +6.2 ps | same |
+| core_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 297.1 ps and 66.0 ps | 303.2 and 73.4 ps | `scripts/clock_report.tcl` |
+| core_clk skew with the SRAM clock pins | at most 80 ps | 66.0 ps: the pins lie within the registers' span, -9.1 to +8.4 ps from their mean | 73.4 ps (-9.3 to +5.0) | same |
+| rx_clk insertion and skew | at most 350 ps and 80 ps at SS with OCV | 178.4 to 196.7 ps, skew 40.7 to 57.0 ps | 176.8 to 199.1 ps, skew 40.5 to 59.8 ps | same |
+| SRAM clock pins | slew at most 60 ps (TT) | 42.3 to 44.8 ps | 42.1 to 44.8 ps | same |
+| Gray pointer bits | each under 500 ps, spread within 100 ps | worst 153.9 ps, spread at most 92.0 ps | worst 137.9, spread 60.8 | `scripts/crossing_report.tcl`, `doc/crossings_low_power.rst` |
+| Synchronizer first-to-second slack | at least 70% of the capturing period | at least 805.8 ps against 700 (core), 1,101.1 against 875 (rx), 3,773.2 against 2,800 (ring) | 753.8 ps (core) | same |
+| SLVT share | at most 28% of cells | 7.54% | 5.66% | `scripts/vt_share.tcl` |
+| Utilization | 52% within 2 points | 52.47% | 52.28% | `scripts/utilization.tcl` |
 | Routing, DRC, LVS | M1 to M7; no error beyond a stock block's | 0 violations; `drc` and `lvs` pass | the same | `signoff` routing, drc, lvs |
-| Static IR drop | 2% per rail | 0.94% on VDD, 1.05% on VSS (estimate) | 0.94% and 1.08% | `signoff` ir |
-| Electrical | slew, capacitance and fanout limits | no violator in either mode at any corner (worst slew 318.9 ps against 320) | the same | `signoff` electrical |
-| Function | locked bench on RTL and both netlists; coverage 90%; mutants 26 of 30 and 14 of 20 | the twelve runs of release 1.2's copy pass on RTL and both netlists; 99.0% lines, 98.0% branches; mutants 24 of 30 (open on a 'tool:' row) and 20 of 20; the mends' five runs pass on the RTL at both periods (`make mends-bench`) | twelve runs; 25 of 30 | `signoff` bench, gatesim, coverage, mutants; `make mends-bench` |
+| Static IR drop | 2% per rail | 0.94% on VDD, 1.05% on VSS (estimate) | 0.94% and 1.05% | `signoff` ir |
+| Electrical | slew, capacitance and fanout limits | no violator in either mode at any corner (worst slew 307 ps against 320) | the same | `signoff` electrical |
+| Function | locked bench on RTL and both netlists; coverage 90%; mutants 26 of 30 and 14 of 20 | the twelve runs of release 1.2's copy pass on RTL and both netlists; 99.0% lines, 98.0% branches; mutants 25 of 30 (open on a 'tool:' row) and 20 of 20; the mends' and search runs pass on the RTL at both periods (`make mends-bench`) | twelve runs; 24 of 30 | `signoff` bench, gatesim, coverage, mutants; `make mends-bench` |
 | Throughput, read latency, ingress | one completion per 4.0 cycles; read data to response at most 6 cycles; ingress at most 8 cycles | 3.59 cycles; 5 cycles; RTL assertion held, 12 cycles port to port | the same | bench |
-| Equivalence | final netlist equal to release 2.2's synthesis, and matching its RTL | `equiv`: 12,907 of 12,907 registers and 578 of 578 outputs proved; `rtl` passes | 12,883 registers | `signoff` equiv, rtl |
-| Run time | `make low-power` within 3 hours, each stage within its budget | 2 h 21 min (141.0 minutes); every stage within its budget (placement 14.4 of 15 minutes beside CI) | 2 h 25 min | `build/low_power/logs/stage_times.txt` |
+| Equivalence | final netlist equal to release 2.3's synthesis, and matching its RTL | `equiv`: 12,910 of 12,910 registers and 578 of 578 outputs proved; `rtl` passes | 12,907 registers | `signoff` equiv, rtl |
+| Run time | `make low-power` within 3 hours, each stage within its budget | not met as one run: started twice, 3 h 4 min from the first start to the end with 20.1 minutes between the starts; each stage within its budget read from the log (route 67.6 of 72 minutes beside CI), 144.6 minutes of stages; the budget check failed on the second start | 2 h 21 min | `build/low_power/logs/stage_times.txt` |
 
-Release 2.2's hand-off views are in `build/views_low_power`, each read back; `doc/port_table_low_power.rst` and `doc/crossings_low_power.rst` give its port slacks, model arcs and crossings from run 22.
+Release 2.3's hand-off views are in `build/views_low_power`, each read back; `doc/port_table_low_power.rst` and `doc/crossings_low_power.rst` give its port slacks, model arcs and crossings from run 24.
 
 ## Release 2.0: the 1.0 GHz grade
 
@@ -181,15 +185,16 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: the Gray pointer test, `signoff run --only lock,design,bench,coverage,mutants` on releases 1.1 and 1.2 (release 1.2 on its patched copy), the flow through global placement with its constraint and floorplan checks (the constraint check fails on any unconstrained endpoint, and in shift leaves out only those behind the clock gates, which OpenSTA does not clock while scan_en is high; `make check-flow-test` shows it failing in func with scan_en held high), `signoff run --early` on the placed database, `make ci-grade` for release 2.0, `make ci-low-power` for release 2.2 and `make ci-mends` for the RTL mends' runs, with and without the mends, and the drain test |
+| `make ci` | The test command, run by `.ci/run`: the Gray pointer test, `signoff run --only lock,design,bench,coverage,mutants` on releases 1.1 and 1.2 (release 1.2 on its patched copy), the flow through global placement with its constraint and floorplan checks (the constraint check fails on any unconstrained endpoint, and in shift leaves out only those behind the clock gates, which OpenSTA does not clock while scan_en is high; `make check-flow-test` shows it failing in func with scan_en held high), `signoff run --early` on the placed database, `make ci-grade` for release 2.0, `make ci-low-power` for release 2.3 and `make ci-mends` for the RTL mends' and search runs, with and without the mends, and the drain test |
 | `make bench` | Builds the testbench with Verilator and runs its twelve runs |
 | `make model` | Runs the two Murphi models and their broken variants (rumur, outside CI) |
 | `make synth`, `place`, `cts`, `route`, `final` | Flow stages; each reruns when the content of its inputs changes |
-| `make eco` | The closing ECO on the routed database: each mode timed at each corner as sign-off times it, slew, setup, hold and scan-output repairs on sign-off's extraction, only the changed nets rerouted (every other wire held FIXED), the router's rule check around them, and the eco variant's final database and GDS |
+| `make eco` | The closing ECO on the routed database: each mode timed at each corner as sign-off times it, slew, setup, hold and scan-output repairs on sign-off's extraction, only the changed nets rerouted (every other wire held FIXED), the router's rule check around them (a marker on a rerouted net counts when a check in a window of 2 um around it finds it again, since `drt::check_drc` reports false markers at its tiles' edges), and the eco variant's final database and GDS |
+| `make eco-check-test` | The ECO's rule check on release 2.3's ECO result, where it must pass, and on a copy with one rerouted net shorted onto its neighbour's wire (`scripts/eco_check_bad.tcl`), where it must stop; outside CI |
 | `make views` | Hand-off views into `build/views`: GDS, LEF, Liberty and stand-alone SDC of each mode at SS and FF, netlist and SPEF, each read back by the tool that uses it |
 | `make own-checks` | The project's own checks on the final database: clock insertion and skew, crossings, SLVT share, utilization, scan flush and four-state reset |
 | `make crossing-table CROSSING_RUN=...` | Writes `doc/crossings.rst` from the final database with sign-off's extraction |
-| `make counter-clear-source` | Release 1.2's patched copy in `build/counter_clear/source`, the base of release 2.2's gated copy |
+| `make counter-clear-source` | Release 1.2's patched copy in `build/counter_clear/source`, the base of release 2.3's gated copy |
 | `make counter-clear-function` | `signoff run signoff/vendace_mrl_counter_clear.toml --only lock,design,bench,coverage,mutants` on the patched copy |
 | `make register-equiv EQUIV_GOLD=... EQUIV_GATE=...` | Proves by BDD that named registers (the CRC state by default) have equal next states in two netlists; release 1.2's use of it is part of `make signoff` at commit 16cb3b6 |
 | `make port-table PORT_VIEWS=... PORT_RUN=...` | Writes `doc/port_table.rst`, the per-port slack and model arcs of the integration notes, from a run's views |
@@ -201,28 +206,30 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make lef-compare`, `frame-compare` | The grade's abstract against release 1.1's, and its final database against release 1.1's frame |
 | `make frame-compare-test FRAME_CHECK_ODB=...` | Holds a final database to the frame and to two copies with core_clk and VDD moved by a track, each of which must fail |
 | `make ir-estimate IR_ODB=... IR_POWER=...` | A static IR-drop estimate with the bumps as sources, for grids before routing |
-| `make low-power` | Release 2.2, the grade with gated SRAM clocks and the RTL mends, from a clean checkout: the gated copy (`patches/low_power.patch` and `patches/mends_rtl.patch` on release 1.2's patched copy), its synthesis, floorplan, placement, clock tree with the SRAM clock gates hung on it (`flow/pre_cts_low_power.tcl`, `flow/post_cts_low_power.tcl`) and the gate check, route, the closing ECO, then `signoff run signoff/vendace_mrl_1ghz_low_power.toml --record` beside the views (`build/views_low_power`), own checks, gate check, frame and abstract comparison and the ECO's dont-use check. Stage ends go to `build/low_power/logs/stages.txt`, and `scripts/stage_times.py` sets them against their budgets |
-| `make low-power-synth`, `-place`, `-cts`, `-route`, `-final`, `-eco` | Release 2.2's stages, each rerun when the content of its inputs changes |
-| `make ci-low-power` | Release 2.2's lock, design, bench, coverage and mutants (`make low-power-function`), its SDC check and `signoff run --early` on its netlist, and the stage budget check seen to fail on an over-budget log |
+| `make low-power` | Release 2.3, the grade with gated SRAM clocks, the RTL mends and deskew's search mend, from a clean checkout: the gated copy (`patches/low_power.patch`, `patches/mends_rtl.patch` and `patches/deskew_search.patch` on release 1.2's patched copy), its synthesis, floorplan, placement, clock tree with the SRAM clock gates hung on it (`flow/pre_cts_low_power.tcl`, `flow/post_cts_low_power.tcl`) and the gate check, route, the closing ECO, then `signoff run signoff/vendace_mrl_1ghz_low_power.toml --record` beside the views (`build/views_low_power`), own checks, gate check, frame and abstract comparison and the ECO's dont-use check. Stage ends go to `build/low_power/logs/stages.txt`, and `scripts/stage_times.py` sets them against their budgets |
+| `make low-power-synth`, `-place`, `-cts`, `-route`, `-final`, `-eco` | Release 2.3's stages, each rerun when the content of its inputs changes |
+| `make ci-low-power` | Release 2.3's lock, design, bench, coverage and mutants (`make low-power-function`), its SDC check and `signoff run --early` on its netlist, and the stage budget check seen to fail on an over-budget log |
 | `make low-power-gate-check [GATE_CHECK_ODB=...]`, `low-power-gate-check-test` | Fails unless each of the 19 SRAM clock pins is driven through buffers by a gate of its own, clocked from core_clk, with an enable from the logic and its test enable from scan_en; the test runs it on release 2.0's clock-tree database, where it must fail |
 | `make low-power-assertion-test` | Builds the bench on two edited copies of the gated RTL (a write gate held shut, the ROB head's ready register blind to writes) and requires each assertion to fire |
 | `make gate-lockstep` | Runs all twelve bench runs with every ROB register file beside an ungated twin, as designed, with the read gates held open, with ren_in held high, and with the read gates held shut (which must disagree) |
 | `make low-power-activity` | Each SRAM clock pin's enabled fraction on the workload and its clock-pin power after gating |
-| `make mends-bench`, `mends-bench-before` | All seventeen testbench runs (release 1.2's twelve and the mends' five, `patches/mends_bench.patch`) on release 2.2's gated copy at both core periods, and the five on the same copy without `patches/mends_rtl.patch`, where each must fail |
-| `make mends-drain-test` | The relock run on a copy of the gated RTL with deskew's drain end inverted (sign-off's surviving mutant 28), where it must fail at both core periods |
+| `make mends-bench`, `mends-bench-before` | All nineteen testbench runs (release 1.2's twelve, the mends' five and the two search runs, `patches/mends_bench.patch`) on release 2.3's gated copy at both core periods, and the mends' five on the same copy without any mend, where each must fail |
+| `make search-bench-before` | The two search runs on release 2.2's RTL at 1.111 ns, where each must fail |
+| `make mends-drain-test` | The relock and search runs on a copy of the gated RTL with deskew's drain end inverted (release 2.2's surviving mutant 28), where at each core period one of them must fail |
+| `make refusal-rate` | The refusal_rate run on release 2.3's and release 2.2's RTL at both core periods; outside CI, and failing at 1.111 ns (Design Review, section 9, W1) |
 | `make macro-pin-timing` | Hold at every SRAM's inputs with both clock arrivals, and the setup and hold of each SRAM clock gate's enable, at SS and FF |
 | `make signoff` | Rebuilds release 1.1 to GDS from a clean checkout, then runs its sign-off run (`signoff run signoff/vendace_mrl.toml -D variant=eco --record`) beside its own checks and views. Stage times go to `build/logs/stages.txt`, and the target fails if anything failed. At commit 16cb3b6 it also runs release 1.2's ECO on release 1.1's final database, with release 1.2's sign-off run, own checks, `register-equiv` and views |
 
-CI aims at 20 minutes. On a clean checkout of commit d587124 with an empty
-HOME it passed in 12.7 minutes (762 s) on four cores (NUM_CORES=4), alone on
-the machine: the mends' runs with and without the mends, the drain test and
-release 2.2's function checks (its mutant draw open on its 'tool:' row, 24
-of 30) among the rest. On commit e905405, before the drain test, it had
-passed in 15.0 minutes (899 s) beside run 22's synthesis, floorplan and
-placement. Earlier figures: 16.1 minutes (964 s) on commit 25ca178 beside
-run 21's detailed route, and 11.2 minutes (673 s) on commit 63daba1, almost
-alone, before the mends' runs and the flow check's test. Later commits
-change only documents and records. The function checks of every release and the
+CI aims at 20 minutes. On a clean checkout of commit 8674cb1 with an empty
+HOME it passed in 15.1 minutes (904 s) on four cores (NUM_CORES=4), beside
+run 24's detailed route, and in 15.5 minutes (928 s) beside run 23's: the
+mends' and search runs with and without the mends, the search runs on
+release 2.2's RTL, the drain test and release 2.3's function checks among
+the rest. On commit 4d6a85d, before the refusal_rate run, it passed in 13.4
+minutes (805 s) beside run 23's clock tree. Earlier figures: 12.7 minutes
+(762 s) on commit d587124, alone, and 15.0 minutes (899 s) on commit e905405
+beside run 22's placement. Later
+commits change only documents and records. The function checks of every release and the
 flow through global placement run side by side. CI places without the
 timing- and routability-driven passes.
 
@@ -263,13 +270,13 @@ drop 1.68% on VDD and 1.80% on VSS.
 | `doc/interface.rst` | Ports, registers, link and DFI timing, and the outcome wherever requests meet on one resource |
 | `doc/integration.rst` | Integration notes for the chip, with the hand-off views |
 | `doc/crossings.rst` | Per-crossing table of Gray spread and synchronizer slack, generated by `make crossing-table` |
-| `doc/design_review.rst` | Review findings, their fixes and the test or run that covers each, release 1.2's counter clear and release 2.2's RTL mends among them |
+| `doc/design_review.rst` | Review findings, their fixes and the test or run that covers each, release 1.2's counter clear, release 2.2's RTL mends and release 2.3's search mend among them |
 | `eco/counter_clear/plan.rst` | Release 1.2's change, its gate-level edit and the bounds of its ECO |
 | `doc/port_table.rst` | Per-port slack and model arcs of release 1.2's views, generated by `make port-table` and included in the integration notes |
 | `doc/models.rst` | The Murphi models, what they cover and found |
 | `doc/port_table_1ghz.rst`, `doc/crossings_1ghz.rst` | Release 2.0's per-port table and crossing table from run 14, generated by `make port-table` and `make crossing-table` |
 | `doc/grade_plan.rst` | Release 2.0's implementation plan: constraints, floorplan change, VT, grid and IR budget, closure and stage budgets |
-| `doc/low_power_plan.rst` | Release 2.1's implementation plan, whose flow release 2.2 keeps: where the power goes, gates and enables, test enable, tap rule and enable budget, clock tree and hold, crossing sources, grid and IR, stage budgets |
-| `doc/port_table_low_power.rst`, `doc/crossings_low_power.rst` | Release 2.2's per-port table and crossing table from its release run (run 22), generated by `make port-table` and `make crossing-table` |
+| `doc/low_power_plan.rst` | Release 2.1's implementation plan, whose flow releases 2.2 and 2.3 keep: where the power goes, gates and enables, test enable, tap rule and enable budget, clock tree and hold, crossing sources, grid and IR, stage budgets |
+| `doc/port_table_low_power.rst`, `doc/crossings_low_power.rst` | Release 2.3's per-port table and crossing table from its release run (run 24), generated by `make port-table` and `make crossing-table` |
 | `frame/release_1_1/` | Release 1.1's pin frame (DEF) and abstract (LEF), generated by `make release-1-1-frame` from run 09's database |
 | `runs/index.rst` | The table of flow runs and a record of each that decided something |
