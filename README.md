@@ -220,16 +220,17 @@ The mutant check leaves four survivors in its general draw, each an equivalent m
 | `make macro-pin-timing` | Hold at every SRAM's inputs with both clock arrivals, and the setup and hold of each SRAM clock gate's enable, at SS and FF |
 | `make signoff` | Rebuilds release 1.1 to GDS from a clean checkout, then runs its sign-off run (`signoff run signoff/vendace_mrl.toml -D variant=eco --record`) beside its own checks and views. Stage times go to `build/logs/stages.txt`, and the target fails if anything failed. At commit 16cb3b6 it also runs release 1.2's ECO on release 1.1's final database, with release 1.2's sign-off run, own checks, `register-equiv` and views |
 
-CI aims at 20 minutes. On a clean checkout of commit 8674cb1 with an empty
-HOME it passed in 15.1 minutes (904 s) on four cores (NUM_CORES=4), beside
-run 24's detailed route, and in 15.5 minutes (928 s) beside run 23's: the
-mends' and search runs with and without the mends, the search runs on
-release 2.2's RTL, the drain test and release 2.3's function checks among
-the rest. On commit 4d6a85d, before the refusal_rate run, it passed in 13.4
-minutes (805 s) beside run 23's clock tree. Earlier figures: 12.7 minutes
-(762 s) on commit d587124, alone, and 15.0 minutes (899 s) on commit e905405
-beside run 22's placement. Later
-commits change only documents and records. The function checks of every release and the
+CI aims at 20 minutes. On a clean checkout of commit eaddff6 with an empty
+HOME it passed in 13.8 minutes (827 s) on four cores (NUM_CORES=4), alone on
+the machine: the mends' and search runs with and without the mends, the
+search runs on release 2.2's RTL, the drain test and release 2.3's function
+checks (its mutant draw open on its 'tool:' row, 25 of 30) among the rest.
+On commit 8674cb1 it passed in 15.1 minutes (904 s) beside run 24's detailed
+route and in 15.5 minutes (928 s) beside run 23's, and on commit 4d6a85d in
+13.4 minutes (805 s) beside run 23's clock tree. Earlier figures: 12.7
+minutes (762 s) on commit d587124, alone, and 15.0 minutes (899 s) on commit
+e905405 beside run 22's placement. Later commits change only documents and
+records. The function checks of every release and the
 flow through global placement run side by side. CI places without the
 timing- and routability-driven passes.
 
