@@ -646,7 +646,7 @@ Address  Name              Event
 0x23     DUPLICATES        command frame dropped as a duplicate
 0x24     MALFORMED         malformed command frame dropped
 0x25     NAKS              ``lnk_nak`` pulse
-0x26     LOCK_REFUSED      lock refused for too much skew
+0x26     LOCK_REFUSED      lock refused for too much skew (Vendace-MRL Specification, section 4.2)
 0x27     OVERFLOWS         elastic-buffer overflow seen by deskew
 0x28     LOCK_LOSSES       deskew left lock for any reason
 0x29     READS_DONE        read data of a read returned on the DFI

@@ -336,7 +336,15 @@ tolerate 4. Each slice's
 occupancy is seen through a separate pointer synchronizer, so the measured spread
 can differ from the true skew by one lane cycle. A skew of EB_DEPTH minus 4 lane
 cycles always locks, a skew of EB_DEPTH minus 3 may lock or be refused, and a
-skew of EB_DEPTH minus 2 or more is always refused.
+skew of EB_DEPTH minus 2 to 7 lane cycles is always refused.
+
+Beyond 7 lane cycles the markers no longer tell the skew (section 4.1) and
+the block is outside its tolerated range. Deskew never locks on words of one
+frame there, but it may lock on markers of different frames when the skew is
+near a whole marker period, or never lock, and whether it counts
+``LOCK_REFUSED`` is free. When markers leave the buffers always less than 7
+core cycles apart, as with slices 4 lane cycles apart each, the drain never
+ends, no search starts and nothing is counted.
 
 4.3 Re-alignment
 ----------------
